@@ -1,0 +1,451 @@
+Carluke-CEQ specification
+=========================
+
+Carluke-CEQ is the HSDPA receiver block of the handset modem that sits between
+the receive front end and the HARQ combiner. It takes T/2-spaced 8-bit I/Q
+samples at 7.68 Msps, stores them as chips, and combines the multipath either
+with a rake or with a 32-tap chip-level NLMS equalizer. The combined chips are
+descrambled and despread for up to 15 SF16 codes, and the soft symbols leave on
+a valid/ready stream. A pilot searcher measures the delay profile once per slot
+and picks the mode. The block is one flat level in sky130hd, clocked at
+76.8 MHz (20 times the chip rate), with seven 256x32 SRAMs.
+
+The port list, command packets, status registers and reset behaviour are given
+in "Carluke-CEQ interface". This document gives the function, the arithmetic
+that the reference model and the RTL share bit for bit, the memories, the
+clocking and the floorplan.
+
+Terms and numbers
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - chip rate
+     - 3.84 Mcps, so one chip every 20 clk_core cycles
+   * - sample
+     - 8-bit signed I and Q, two per chip (even sample first)
+   * - slot
+     - 2,560 chips, 10 pilot blocks of 256 chips
+   * - frame
+     - 38,400 chips (15 slots), starting at the sample that carries ``smp_frame``
+   * - symbol
+     - 16 chips (SF16); 160 symbols per code and slot
+   * - hypothesis
+     - a path delay of 0 to 127 half-chips (64 chips)
+   * - filter span
+     - 32 taps at half-chip spacing (16 chips)
+
+A sign bit of 0 in a scrambling or OVSF code means +1 and a 1 means -1.
+``x >>> n`` is an arithmetic shift right (rounding towards minus infinity),
+``sat_b(x)`` clamps x to the signed b-bit range, and ``msb(x)`` is the index of
+the highest set bit of a non-negative x, with ``msb(0) = 0``.
+
+Signal path
+-----------
+
+Samples cross from clk_smp to clk_core in the sample FIFO. The chip writer
+pairs them into chip words and writes each word into the chip buffer as soon as
+it is complete. The searcher and the filter read the chip buffer independently.
+The filter produces one combined chip per chip step, the despreader
+accumulates it into 15 code accumulators, and the output formatter queues the
+soft symbols and drives the ``sym_*`` stream.
+
+Chip words and the chip buffer
+------------------------------
+
+After each acquisition start the chip writer numbers the words it writes with
+a sequence number s = 0, 1, 2 and so on (16 bits, wrapping). Word s holds the
+samples x[2s] and x[2s+1] of the stream that starts at the frame marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - 31:24
+     - 23:16
+     - 15:8
+     - 7:0
+   * - content
+     - I of x[2s]
+     - Q of x[2s]
+     - I of x[2s+1]
+     - Q of x[2s+1]
+
+Word s is written into bank ``s[1:0]`` (u_cb0 to u_cb3) at address ``s[9:2]``,
+so the buffer holds the last 1,024 words. The writer keeps the frame chip count
+apart from s: s is never reloaded by a frame marker, and the frame position of
+word s is ``s mod 38400`` because a frame that does not end after exactly
+38,400 chips restarts acquisition.
+
+Pilot searcher
+--------------
+
+The common pilot carries the symbol 1+j on the all-ones code, scrambled by the
+cell's primary scrambling code S(i). The searcher correlates the received
+samples with the pilot chip ``q(i) = (1+j) S(i) / 2``, which is one of 1, j, -1
+and -j:
+
+.. list-table::
+   :header-rows: 1
+
+   * - S(i) sign bits (I, Q)
+     - q(i)
+     - x times conj(q)
+   * - 0, 0
+     - j
+     - (xQ, -xI)
+   * - 0, 1
+     - 1
+     - (xI, xQ)
+   * - 1, 0
+     - -1
+     - (-xI, -xQ)
+   * - 1, 1
+     - -j
+     - (-xQ, xI)
+
+The correlation follows the known-sequence cross-correlation, peak search and
+threshold of "A Robust and Low-Complexity Timing Synchronization Algorithm for
+ADSRC System", section 3, applied to the common pilot.
+
+Coherent sums
+  For the pilot block that starts at word c0 (c0 a multiple of 256) and each
+  hypothesis h from 0 to 127::
+
+     A(h) = sum over i = 0..255 of x[2(c0+i) + h] * conj(q(c0+i))
+
+  A(h) has 17-bit signed I and Q parts.
+
+Block energy and the delay profile
+  ``a = A >>> 1`` per part (16 bits), ``e(h) = aI*aI + aQ*aQ`` (30 bits). The
+  profile entry of a slot is the sum of the ten block energies of that slot,
+  saturated at 2^32 - 1. A slot is numbered from the acquisition start, and
+  its profile is stored in the half of the delay-profile RAM given by the slot
+  number's lowest bit.
+
+Processing order
+  A block is processed once the writer has written word c0 + 318, the last
+  that the block needs. The searcher runs eight passes, pass g covering
+  hypotheses 16g to 16g+15: it reads words c0+8g to c0+8g+262 in order and
+  keeps the last eight in a window, so hypothesis 16g+k of step i uses word
+  c0+i+8g+(k>>1), even sample for even k. After a pass the sixteen energies are
+  added into the profile by read-modify-write (block 0 of a slot writes them
+  unadded). A block must finish before the next one starts, which leaves
+  about twice the time that it needs.
+
+Decision point
+  The decision for a slot is taken when the writer has written word 1,024 of
+  the slot (slot chip 1024), from the profile of the previous slot, once
+  that profile's half is marked valid. The configuration (forced mode, finger
+  threshold, spread and geometry thresholds) is sampled at that moment.
+
+Profile metrics, from the 128 entries E(h) of the previous slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - metric
+     - definition
+   * - peak
+     - ``Emax`` and ``hpeak``, the smallest h with the largest E(h)
+   * - threshold
+     - ``T = Emax >> finger_shift``
+   * - spread
+     - last h minus first h with ``E(h) >= T`` (0 to 127)
+   * - mean
+     - ``M = sum of (E(h) >> 7)`` over all h
+   * - geometry
+     - ``G = msb(Emax) - msb(M)``, clamped to 0 to 31 (3 dB steps)
+
+Mode decision
+  A forced mode (rake or equalizer) wins. Otherwise, from rake the next slot
+  is an equalizer slot when ``spread >= spread_on`` and ``G >= geom_on``; from
+  the equalizer it returns to rake when ``spread < spread_off`` or
+  ``G < geom_off``. The comparison is against the mode already decided for the
+  current slot.
+
+Window origin
+  At the first decision after an acquisition start the searcher fixes the
+  filter window origin ``o = 0`` if ``hpeak < 4``, otherwise
+  ``o = min((hpeak - 4) & ~1, 96)``. The origin is even, and the filter covers
+  hypotheses o to o+31 in both modes. It changes only at the next acquisition
+  start.
+
+Fingers
+  Hypotheses h from o to o+31 in increasing order with ``E(h) >= T``,
+  ``E(h) > E(h-1)`` and ``E(h) >= E(h+1)`` (E outside 0..127 reads as 0); at
+  most the first four. A path outside the window gets no finger.
+
+Channel estimates and rake taps
+  The coherent sums A(h) of block 4 of the current slot (words 1,024 to 1,279
+  of the slot) at the finger hypotheses are the channel estimates. With m the
+  largest of ``|AI|`` and ``|AQ|`` over the fingers and ``sh = msb(m) - 12``,
+  the tap of a finger is ``conj(A)`` shifted right by sh (left by -sh when sh
+  is negative), which puts the largest part between 2^12 and 2^13. A finger
+  at h sets tap ``d = o + 31 - h``. Every other tap is zero, and with no finger
+  (or m = 0) all taps are zero.
+
+Chip FIR
+--------
+
+Tap d (0 to 31) multiplies the sample d half-chips older than the newest one.
+The output chip t is filtered from the 16 words that end at word
+``n = t + o/2 + 15``, so it combines hypotheses o to o+31 in both modes with
+the same window end::
+
+   acc(t) = sum over d = 0..31 of w_d * x[2n + 1 - d]
+   y(t)   = sat_16(acc >>> 10)              (per part)
+
+Tap pair k (0 to 15) holds tap 2k, which multiplies the odd sample of word n-k
+(in TM1), and tap 2k+1, which multiplies the even sample of word n-k (in TM0).
+Taps are 16-bit signed complex numbers.
+
+Equalizer update
+  The pilot chip of output chip t gives the reference ``256 q(t)`` and the
+  error ``e(t) = sat_12(256 q(t) - y(t))`` per part. The window power is
+  ``P(t) = sum over d of xI^2 + xQ^2`` for the same 32 samples, and
+  ``ns(t) = max(0, msb(P(t)) + mu - 10)``. With the delay D = 2, step t
+  updates every tap d::
+
+     u_d      = sat_16((e(t-2) * conj(x[2(n-2) + 1 - d])) >>> ns(t-2))
+     w_d(t+1) = sat_16(w_d(t) + u_d)        (per part)
+
+  The error of the first two steps after acquisition or after a switch into
+  the equalizer is taken as zero. The update runs only in equalizer slots that
+  are not converged. With LANES = 3 the single update lane updates the taps of
+  TM0 (odd d) in steps with even t and the taps of TM1 (even d) in steps with
+  odd t.
+
+Convergence
+  ``Se`` is the sum over the chips of a slot of ``(eI^2 + eQ^2) >> 8``. At
+  every slot boundary ``S = sat_16(Se >> 10)`` is latched for the status
+  register. After an equalizer slot, ``S < conv_thr`` stops the update and
+  ``S > restart_thr`` starts it again. Every switch into the equalizer clears
+  the converged state.
+
+Despreader and output
+---------------------
+
+The scrambling code S(i) is the downlink Gold code of the code number n
+configured by command: the x sequence starts at ``x(0) = 1`` and
+``x(1..17) = 0`` advanced by n steps, the y sequence at all ones, with
+``x(i+18) = x(i+7) + x(i)`` and ``y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i)``
+modulo 2. The I sign bit is ``x(i) + y(i)`` and the Q sign bit is
+``x(i+4) + x(i+6) + x(i+15) + y(i+5) + y(i+6) + y(i+8) + ... + y(i+15)``
+(y terms 5, 6 and 8 to 15), which equals the I bit of the sequence shifted by
+131,072. Both sequences restart at every frame start.
+
+The descrambled chip is ``z(t) = y(t) * conj(S(t))``, with 17-bit parts. Code
+index c (0 to 14) with OVSF code k accumulates
+``z(t) * C16,k(t mod 16)`` over a symbol, where
+``C16,k(j) = (-1)^popcount(bitreverse4(k) & j)``, in 21-bit accumulators. At
+the last chip of a symbol the enabled codes leave in index order, each scaled
+to ``sat_8(acc >>> shift)``, where shift is ``rake_shift`` or ``eq_shift`` by
+the mode of the slot.
+
+Chip step
+---------
+
+A chip arrives every 20 clk_core cycles on average, with a spacing of 19 to 21
+cycles from the synchronizers. The writer writes each word on port 0 of its
+bank as soon as it is packed. A chip step for output chip t starts when word n
+has been written, the previous step has issued its last read, and, for the
+last chip of a symbol, the output queue has room for a whole burst. A step
+issues 16 read cycles: in cycle k the filter reads word n-k on port 1 of bank
+``(n-k) mod 4`` and tap pair k on port 1 of TM0 and TM1, and the update reads
+word n-2-k on bank ``(n-2-k) mod 4``. These two banks are two apart, so the
+searcher can always read one of the other two. The drain of the MAC pipeline,
+the error and the tap write-back overlap the next step, so steps may follow
+each other every 18 cycles, and the filter keeps up with a sample clock up to
+10% fast.
+
+The update of tap pair k uses the tap that the filter read in the same cycle.
+It is written back through port 0 of TM0 and TM1 a few cycles later, always
+before the next step reads that pair, so the delayed-LMS loop closes within one
+step. Rake taps are written only into a standby set, in the port-0 cycles that
+the update leaves free.
+
+Mode switching and tap sets
+---------------------------
+
+Each tap macro holds four sets of 16 words, addressed ``{2'b00, mode, set,
+pair[3:0]}`` with mode 0 for rake and 1 for the equalizer. Each mode has an
+active and a standby set.
+
+After the decision of slot s the searcher writes the new rake taps into the
+standby rake set. When the decision switches from rake to the equalizer it
+also writes them into the standby equalizer set, which seeds the equalizer.
+The filter takes the decision at its own next slot boundary (output chip t a
+multiple of 2,560): it swaps the rake sets, switches the mode, and on a switch
+into the equalizer swaps the equalizer sets and clears the converged state. A
+decision that is not completely loaded by then waits for the next boundary.
+The mode and set selects fan out through registers of equal depth and load on
+the same chip-step strobe, so every lane switches on the same chip.
+
+The decision of slot s therefore takes effect at the start of slot s+1. Its
+profile is that of slot s-1 and its channel estimates come from block 4 of
+slot s.
+
+Acquisition
+-----------
+
+A restart clears the datapath: after a reset of either domain, a frame marker
+that is missing or arrives early, a new scrambling code, or an output
+overflow. The tap sets are then cleared, and the writer waits for the next
+frame marker, which starts acquisition at word 0 (slot 0). Slot 0 is
+accumulated, the first decision at slot chip 1024 of slot 1 fixes the origin
+and loads the first taps, and the filter starts at output chip 5,120, the
+first chip of slot 2. The first symbols are those of slot 2, so no symbol
+leaves with taps that were never loaded. The first slot runs in rake mode
+unless the equalizer is forced.
+
+Output queue and backpressure
+-----------------------------
+
+The output queue holds 16 symbols. A burst of up to 15 symbols enters it one
+per cycle after the last chip of each symbol. While ``sym_ready`` is low the
+queue fills, and the chip step that would complete the next symbol waits until
+the queue holds at most one symbol. The chip buffer absorbs the delay, and the
+filter catches up at two cycles per chip once the stream moves again. If the
+filter falls 512 words behind the writer (about 10,000 cycles of
+``sym_ready`` low), the block counts an output overflow and restarts, so that
+a symbol is never dropped silently from a burst.
+
+Latency
+-------
+
+Latency is counted from the clk_smp edge that delivers the last sample used by
+a symbol (the odd sample of word n of its last chip) to the cycle in which the
+symbol is transferred. Both modes read the same window, so the latency is the
+same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - FIFO crossing
+     - 4
+   * - writer
+     - 2
+   * - chip step reads
+     - 17
+   * - MAC pipeline and despreader
+     - 8
+   * - output queue (15 codes)
+     - up to 15
+   * - output register
+     - 1
+
+The planned worst case is about 50 cycles with ``sym_ready`` high, against the
+limit of 200.
+
+Memories
+--------
+
+All seven memories are sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um,
+port 0 read/write, port 1 read only, read data after the falling edge,
+typical timing only) behind ``ceq_sram_256x32``. Port 0 only writes, port 1
+only reads, and a register right at ``dout1`` captures every read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+     - address
+     - port 0
+     - port 1
+   * - u_cb0 to u_cb3
+     - chip words
+     - ``s[9:2]`` in bank ``s[1:0]``
+     - writer
+     - filter, update and searcher
+   * - u_tm0, u_tm1
+     - taps (TM0 odd d, TM1 even d), {I[31:16], Q[15:0]}
+     - ``{2'b00, mode, set, pair}``
+     - update write-back, tap loads, clearing
+     - filter and update reads
+   * - u_dp
+     - profile entries
+     - ``{slot[0], h[6:0]}``
+     - accumulate write
+     - accumulate read, decision scan
+
+Every word is written before it is read: the tap sets are cleared at every
+restart, and each half of the profile carries a valid bit that is set when the
+tenth block of its slot has been added.
+
+Clocks, resets and scan
+-----------------------
+
+clk_core (76.8 MHz) clocks everything but the write side of the sample FIFO,
+which runs on clk_smp (7.68 MHz, asynchronous). Resets are active low,
+asserted asynchronously and released through ``ceq_reset_sync`` in their own
+domain. The only crossings are the FIFO's Gray pointers and the words that
+they qualify, and the resets.
+
+Clock gates (``ceq_clock_gate``, sky130_fd_sc_hd__sdlclkp with its test enable
+on ``scan_en``) stop the update lanes in rake slots and once converged, the
+filter lanes while no chip is in any MAC or error stage, and the searcher
+while it has no block to process.
+
+Scan is full, with eight chains stitched by placement. ``scan_mode`` bypasses
+the reset synchronizers. In ``func`` both ``scan_en`` and ``scan_mode`` are 0,
+in ``shift`` both are 1, and the tester's 25 MHz clock drives both clock
+pins.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at ss, 1.60 V, 100 C
+   * - register to register
+     - (13.02 - 0.39 uncertainty - 0.6 skew - 0.15 clock OCV - 0.47 setup - 0.75 clock to output) / 1.05, about 10.2 ns of logic, or about 8 full-adder delays (fa_1 is 1.15 to 1.32 ns)
+   * - SRAM read
+     - 6.51 ns from the falling edge, with the arc derated by 10%
+   * - ``sym_*`` and ``sym_ready``
+     - 13.02 - 8.46 - 0.39 = 4.17 ns from the mean clock arrival, so the port registers sit near the east pins
+   * - ``cmd_*``
+     - 13.02 - 6.5 - 0.39 = 6.13 ns
+   * - ``smp_*``
+     - 130.2 - 58.6 = 71.6 ns into the FIFO's write registers
+   * - scan shift
+     - 40 ns, ports 10 ns
+
+Multipliers are split into a partial-product stage and a final-adder stage.
+
+Floorplan and power
+-------------------
+
+The outline is a rectangle of 1.4:1 at 46% utilization, counting standard
+cells and macros over the core area::
+
+   core area = (cell area + 7 x 479.78 x 397.5) / 0.46
+   core height = sqrt(core area / 1.4),  core width = 1.4 x core height
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - south row
+     - u_cb0 to u_cb3 west to east, 80 um apart and 60 um from the core edge, dout1 facing the band
+   * - north row
+     - u_dp (west), u_tm0 and u_tm1 (centre), mirrored so that dout1 faces the band; the north-east corner is left for the command unit
+   * - middle band
+     - FIFO and writer (west), searcher (west-centre), filter lanes (centre), despreader and output (east)
+
+The south row needs 4 x 479.78 + 3 x 80 = 2,159 um of core width. If the
+measured area leaves less than 40 um at either end, u_cb3 moves to the north
+row before the outline is frozen. Each macro has a 20 um halo, and the
+channels between macros carry soft placement blockages. Signals route on met1
+to met4. The power grid has met1 rails, met4 stripes, and met5 straps that
+cross the macros and join their met4 supply pins. The block's supply pins are
+the met5 straps at the west and east edges.
