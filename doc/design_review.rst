@@ -1,0 +1,120 @@
+Carluke-CEQ design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, and again later from the requirements and the
+plan alone. Each finding below was shown with a concrete failing case. The
+table gives the fix that the specification now carries and the testbench run
+or flow run that shows it holds. Bench runs are named by their plusargs
+(``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A chip step that fills all 20 cycles handles at most one chip per 20 cycles, so a sample clock 50 ppm fast overflows the 8-sample FIFO within about 20 ms and one lost sample swaps the halves of every later chip word.
+     - serious
+     - The writer writes each word as soon as it is packed, a step starts when its window is complete and the previous step has issued its last read, and drain and write-back overlap the next step, so steps can follow every 18 cycles.
+     - ``eq_fast`` (+200 ppm) and ``eq_slow`` (-200 ppm): every symbol matches the model and every latency stays within 200 cycles.
+   * - R2
+     - An update delay of one chip holds only when the chip arrives late, so the taps depend on the clk_smp phase and no model can predict the equalizer's symbols.
+     - serious
+     - The delay is two chips in every step, in the specification and the model. The update reads word n-2-k in the same cycle as the filter reads word n-k, two banks apart.
+     - ``eq_phase`` against ``eq_fast`` and ``eq_slow``: one set of case files at three clk_smp rates and phases, equal to the model bit for bit.
+   * - R3
+     - A sample-side reset moves the Gray write pointer from 0111 to 0000 in one step, so the core can see phantom entries, and a 100 ns core reset is missed by clk_smp about a quarter of the time.
+     - serious
+     - Either reset clears both FIFO sides, and after any reset the core drops the half-packed word and acquires again at the next frame marker.
+     - ``resets``: each reset alone in mid-traffic, a pulse shorter than a clk_smp period, and a transfer in the first accepted cycle after each reset.
+   * - R4
+     - The first decision reads a profile half never written since reset, and after many rake slots a switch to the equalizer filters with taps frozen long before.
+     - serious
+     - Each profile half has a valid bit, tap sets are cleared at every restart, no decision or symbol comes before the first loaded taps, the standby equalizer set is seeded from new rake taps on a switch, and every switch clears the converged state.
+     - ``forced`` (many rake slots, then the equalizer); the four-state start-up simulation of the issue that adds sign-off scripts.
+   * - R5
+     - An early macro clock cannot be built from leaf delay, and a 1.5 ns offset at ss shrinks to about 0.6 ns at ff, so no scheduled value holds within 0.25 ns at both corners.
+     - serious
+     - Offsets are capped near 0.8 ns at ss, late ones are built from leaf delay and early ones from a branch tapped higher in the tree, and the macros' write and read clocks are scheduled apart.
+     - The offset script at ss and ff, after the clock tree is built (not run yet).
+   * - R6
+     - Twelve full-adder delays per stage arrive about 4 ns late at ss once clock-to-output, setup, skew and clock OCV are counted.
+     - serious
+     - About 10.2 ns of logic, or eight full-adder delays, per stage, with multipliers split into partial-product and final-adder stages.
+     - Placed timing at ss in ``func`` with scan flops, clock gates, OCV and uncertainty, within 5% of the period.
+   * - R7
+     - A tap load into the active set on the slot strobe collides with the update's read-modify-write and loses updates or loaded taps.
+     - serious
+     - No command loads taps. Rake taps go only into standby sets, in the write cycles that the update leaves free, and the sets swap at a slot boundary.
+     - ``switch`` and ``forced``: switches in both directions, every symbol against the model.
+   * - R8
+     - Filter lanes gated between chip steps freeze the last chip in the MAC pipeline during a gap in ``smp_valid``.
+     - serious
+     - The filter-lane clock is enabled while any MAC or error stage holds a valid chip.
+     - ``gaps``: every symbol completed before a gap leaves within 200 cycles.
+   * - R9
+     - A frame-aligned buffer address reads words 512 chips stale at each frame, because neither a slot nor a frame is a multiple of 1,024 chips.
+     - serious
+     - A free-running word number addresses the buffer, apart from the frame-aligned counters.
+     - ``workload`` crosses the frame boundary at chip 38,400 (38,400 mod 1,024 = 512).
+   * - R10
+     - One coherent energy reaches about 2^33, and ten blocks need 37 bits.
+     - minor
+     - Coherent sums are halved before squaring, and the slot sum saturates at 32 bits.
+     - ``fullscale``: full-scale input, status metrics against the model.
+   * - R11
+     - 140 SRAM address and mask pins at about 10 fF reach 50 to 86 ps of slew, against the macro's 40 ps limit.
+     - minor
+     - Strong drivers at the halo edge in the side channels; a pin still over the limit is listed with its figure and reason.
+     - Slew at these pins at ss in the first routed timing (not run yet).
+   * - R12
+     - Four macros and three 80 um gaps need 2,159 um of core width, which leaves about 49 um at each end at 340,000 um2 of cells.
+     - minor
+     - If the measured area leaves less than 40 um, u_cb3 moves to the north row before the outline is frozen.
+     - The floorplan at RTL freeze (not run yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A sample-side reset alone clears the core's FIFO pointers asynchronously, just before a clk_core edge, while the writer is running, so the writer's state can load partly and stay misaligned.
+     - serious
+     - The sample-side reset is caught asynchronously, synchronized into clk_core, and there clears the read side and restarts the datapath synchronously. No clk_core flop is cleared asynchronously except by the core's own reset, and the write side stays in reset until the read side is clear.
+     - ``resets``; the crossing check of the sign-off command on the netlist.
+   * - S2
+     - The searcher spans 64 chips and the filter 16, with no window origin, so paths at hypotheses 50 and 54 get no taps or taps 16 chips away.
+     - serious
+     - The first decision after acquisition fixes an even window origin from the peak, shared by both modes. A finger at hypothesis h sets tap o+31-h, fingers outside the window are left out, and the origin changes only at the next acquisition.
+     - A bench run whose strongest paths lie beyond hypothesis 31.
+   * - S3
+     - No rule covers a full output queue, so a burst can vanish and the combiner places every later symbol one position early.
+     - serious
+     - A step that completes a symbol waits until the queue has room for a whole burst. After 512 chips of delay the block counts a restart and acquires again, so a burst is never dropped silently.
+     - ``backpressure``: 700 cycles of ``sym_ready`` low before bursts, then long enough to overflow.
+   * - S4
+     - A forced switch to the equalizer takes effect before its taps are seeded, and at start-up symbols leave from slot 1 with cleared taps.
+     - serious
+     - A switch waits for the first slot boundary after its tap set is completely loaded, and after acquisition the first symbols are those of slot 2, the first slot with computed taps.
+     - ``forced``; the start of every run.
+   * - S5
+     - The time at which a new code set or scrambling code takes effect is not stated, so a symbol can be accumulated half with one code.
+     - serious
+     - Whole packets are held in shadow registers. The code set applies at the filter's next slot boundary, and the scrambling code at the next frame marker, which restarts acquisition.
+     - ``commands``.
