@@ -169,7 +169,7 @@ Mode thresholds payload:
    * - 0
      - 15:12, 11:8, 7:4, 3:0
      - ``finger_shift``, ``mu``, ``rake_shift``, ``eq_shift``
-     - 3, 4, 6, 6
+     - 3, 8, 4, 3
      - ``finger_shift`` at the next decision point, the others at the filter's next slot boundary
    * - 1
      - 14:8, 6:0
@@ -228,19 +228,19 @@ and bits 7:0 on ``sym_q``.
      - active scrambling code number
    * - 1
      - 14:8, 2, 1, 0
-     - window origin, acquired, converged, mode of the filter's current slot (1 equalizer)
+     - window origin, acquired, converged, mode of the filter's current slot (1 equalizer); cleared by a restart
    * - 2
      - 14:8, 4:0
-     - spread and geometry of the last decision
+     - spread and geometry of the last decision, set at the decision point and cleared by a restart
    * - 3
      - 10:8, 6:0
-     - number of fingers and peak hypothesis of the last decision
+     - number of fingers and peak hypothesis of the last decision, set at the decision point and cleared by a restart
    * - 4
      - 15:0
-     - slot error S of the last slot
+     - slot error S of the last slot, cleared by a restart
    * - 5
      - 15:8, 7:0
-     - dropped packets, restarts since reset (each saturating at 255)
+     - dropped packets, restarts since the core reset (each saturating at 255); a sample-side reset, a missing or early marker, an output overflow and a marker that applies a new scrambling code each count once
    * - 6
      - 14:0
      - enable bits of the active code set

@@ -76,9 +76,10 @@ samples x[2s] and x[2s+1] of the stream that starts at the frame marker:
 
 Word s is written into bank ``s[1:0]`` (u_cb0 to u_cb3) at address ``s[9:2]``,
 so the buffer holds the last 1,024 words. The writer keeps the frame chip count
-apart from s: s is never reloaded by a frame marker, and the frame position of
-word s is ``s mod 38400`` because a frame that does not end after exactly
-38,400 chips restarts acquisition.
+apart from s: s is never reloaded by a frame marker, and every unit that needs
+a slot or frame position counts it itself, because 65,536 is a multiple of
+neither 2,560 nor 38,400. A frame that does not end after exactly 38,400 chips
+restarts acquisition.
 
 Pilot searcher
 --------------
@@ -161,7 +162,8 @@ Profile metrics, from the 128 entries E(h) of the previous slot:
      - ``G = msb(Emax) - msb(M)``, clamped to 0 to 31 (3 dB steps)
 
 Mode decision
-  A forced mode (rake or equalizer) wins. Otherwise, from rake the next slot
+  A forced mode (rake or equalizer) wins. In automatic mode the first decision
+  after an acquisition start selects the rake. Otherwise, from rake the next slot
   is an equalizer slot when ``spread >= spread_on`` and ``G >= geom_on``; from
   the equalizer it returns to rake when ``spread < spread_off`` or
   ``G < geom_off``. The comparison is against the mode already decided for the
@@ -210,12 +212,16 @@ Equalizer update
   ``ns(t) = max(0, msb(P(t)) + mu - 10)``. With the delay D = 2, step t
   updates every tap d::
 
-     u_d      = sat_16((e(t-2) * conj(x[2(n-2) + 1 - d])) >>> ns(t-2))
+     v_d      = e(t-2) * conj(x[2(n-2) + 1 - d])
+     u_d      = sat_16((v_d + r) >>> ns(t-2)),  r = 2^(ns(t-2) - 1), or 0 if ns(t-2) = 0
      w_d(t+1) = sat_16(w_d(t) + u_d)        (per part)
 
-  The error of the first two steps after acquisition or after a switch into
-  the equalizer is taken as zero. The update runs only in equalizer slots that
-  are not converged. With LANES = 3 the single update lane updates the taps of
+  The step is rounded to nearest, because a truncated step biases every tap by
+  half a bit per chip and the taps drift. ns(t) uses the mu of the slot of
+  output chip t. The error and the slot error are computed in every slot. The
+  update runs only in equalizer slots that are not converged, and it takes the
+  error of the first two steps after acquisition or after a switch into the
+  equalizer as zero, so it changes no tap in those two steps. With LANES = 3 the single update lane updates the taps of
   TM0 (odd d) in steps with even t and the taps of TM1 (even d) in steps with
   odd t.
 
@@ -223,8 +229,10 @@ Convergence
   ``Se`` is the sum over the chips of a slot of ``(eI^2 + eQ^2) >> 8``. At
   every slot boundary ``S = sat_16(Se >> 10)`` is latched for the status
   register. After an equalizer slot, ``S < conv_thr`` stops the update and
-  ``S > restart_thr`` starts it again. Every switch into the equalizer clears
-  the converged state.
+  ``S > restart_thr`` starts it again, both with the thresholds of the slot
+  that ends. Every switch into the equalizer clears the converged state. The
+  error is dominated by the other codes, so S settles near a level set by the
+  pilot's share of the power, and the thresholds must be chosen for the cell.
 
 Despreader and output
 ---------------------
