@@ -85,6 +85,7 @@ SINGLE = [(20, 1.0)]
 TWO_PATH = [(20, 1.0), (24, 0.6j)]
 DISPERSIVE = [(20, 1.0), (26, 0.5), (34, 0.35j), (44, -0.25)]
 DISPERSIVE_TURNED = [(20, 0.8 + 0.6j), (26, -0.5j), (34, 0.35), (44, 0.25j)]
+FAR_TWO_PATH = [(50, 1.0), (54, 0.6j)]
 READY_LOW = 1 << 18
 SMP_RESET = 1 << 19
 SMP_PULSE = 1 << 20
@@ -275,8 +276,10 @@ def gaps():
     gap = np.where(case.rng.random(2 * chips) < 0.05, case.rng.integers(1, 4, size=2 * chips), 0)
     gap[2 * 3000] = 300
     gap[2 * 8001 + 1] = 250
-    segment = case.acquisition(chips, [(0, TWO_PATH)], gaps=gap)
+    # paths beyond hypothesis 31 need the window origin
+    segment = case.acquisition(chips, [(0, FAR_TWO_PATH)], gaps=gap)
     case.forced(case.slot_line(segment, 2, 1500), 2)
+    case.status(case.slot_line(segment, 3, 2000), 3)
     case.status(case.slot_line(segment, 4, 2000), 1)
     return case
 
