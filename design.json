@@ -9,9 +9,12 @@
     "rtl/ceq_ovsf.sv",
     "rtl/ceq_sample_fifo.sv",
     "rtl/ceq_chip_writer.sv",
+    "rtl/ceq_product_csa.sv",
     "rtl/ceq_mac_lane.sv",
     "rtl/ceq_nlms_lane.sv",
     "rtl/ceq_fir.sv",
+    "rtl/ceq_search_correlator.sv",
+    "rtl/ceq_search_energy.sv",
     "rtl/ceq_searcher.sv",
     "rtl/ceq_despreader.sv",
     "rtl/ceq_output.sv",
@@ -20,16 +23,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 13.02, "target_ns": 13.02},
-    {"port": "clk_smp", "period_ns": 130.2, "target_ns": 130.2}
+    {
+      "port": "clk_core",
+      "period_ns": 13.02,
+      "target_ns": 13.02
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 130.2,
+      "target_ns": 130.2
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_smp_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_smp_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ceq_tb",
-    "files": ["tb/ceq_tb.sv"],
+    "files": [
+      "tb/ceq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -48,9 +73,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/ceq_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_chip", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_chip",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
