@@ -262,7 +262,7 @@ def resets():
     case.idle(1, CORE_RESET)
     case.idle(1)
     case.status(reset_line + 3, 7)
-    case.thresholds(reset_line + 3, rake_shift=5)
+    case.thresholds(reset_line + 4, rake_shift=5)
     last = case.acquisition(3 * cm.SLOT + 100, channels)
     case.status(case.slot_line(last, 2, 2000), 5)
     case.status(case.slot_line(last, 2, 2000), 1)
