@@ -1,0 +1,39 @@
+SYNTHESIS := gatesyn
+LAYOUT := laypnr -exit
+EQUIVALENCE := eqcheck
+
+define run_synthesis
+	@echo "synthesis: $(TOP)"
+	@BUILD_DIR=$(B) THREADS=$(THREADS) DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) \
+	  SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	  $(SYNTHESIS) tools/synth.tcl > $(B)/synth.log 2>&1 || { tail -30 $(B)/synth.log; exit 1; }
+	@grep -E '^Note: \[FLOW-040\]' $(B)/synth.log || true
+endef
+
+# $(1) flow script, $(2) stage name, $(3) more variables
+define run_layout
+	@echo "layout: $(1) -> $(2)"
+	@$(FLOW_ENV) $(3) $(LAYOUT) flow/$(1).tcl > $(B)/$(2).log 2>&1 || { tail -40 $(B)/$(2).log; exit 1; }
+endef
+
+# the netlist of the last stage against the RTL, scan held off and scan outputs removed;
+# the checker wants a real folder with its inputs one level down
+define run_equivalence
+	@echo "equivalence: 5_1_global against the RTL"
+	@set -e; folder=$$(realpath $(B))/equivalence; rm -rf $$folder; mkdir -p $$folder/in; \
+	$(SYNTHESIS) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	  --findings $$folder/in/ref.findings -o $$folder/in/ref.v $(RTL_FILES) > $$folder/ref.log 2>&1 \
+	  || { tail -20 $$folder/ref.log; exit 1; }; \
+	cp $(B)/5_1_global.func.v $$folder/in/net.v; \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|g' -e "s|@SRAM_LIB@|$$(realpath $(SRAM_LIB))|g" \
+	  tools/eqcheck.yaml > $$folder/job.yaml; \
+	cd $$folder; $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }; \
+	tail -1 eqcheck.log
+endef
+
+# every tool that the flow and CI call must be installed
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTHESIS) $(firstword $(LAYOUT)) $(EQUIVALENCE) signoff verilator openroad python3; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present"
