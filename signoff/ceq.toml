@@ -17,3 +17,21 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# scan ports in functional mode: scan_en and scan_mode are held by case
+# analysis, and the chain ends keep the tester's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray pointers of the sample FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.words"]
+reason = "FIFO words are read only where the synchronized write pointer shows them written"
