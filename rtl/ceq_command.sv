@@ -165,9 +165,11 @@ module ceq_command (
     if (collect && packet_type == TYPE_CODE) begin
       code_word <= cmd_data[12:0];
     end
-    if (collect && packet_type == TYPE_SET) begin
-      set_enable[set_index] <= cmd_data[15];
-      set_ovsf[4*set_index +: 4] <= cmd_data[3:0];
+    for (int c = 0; c < 15; c++) begin
+      if (collect && packet_type == TYPE_SET && set_index == 4'(c)) begin
+        set_enable[c] <= cmd_data[15];
+        set_ovsf[4*c +: 4] <= cmd_data[3:0];
+      end
     end
     if (collect && packet_type == TYPE_THRESHOLDS) begin
       threshold_word[threshold_index] <= cmd_data;

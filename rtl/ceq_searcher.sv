@@ -125,6 +125,7 @@ module ceq_searcher (
   logic [6:0]  spread_threshold;
   logic [4:0]  geom_threshold;
   logic [1:0]  decision_forced;
+  logic        decision_first;
   logic [1:0]  profile_valid;
   logic [31:0] peak_energy;
   logic [31:0] mean;
@@ -454,6 +455,7 @@ module ceq_searcher (
       spread_threshold <= dec_mode ? spread_off : spread_on;
       geom_threshold <= dec_mode ? geom_off : geom_on;
       decision_forced <= forced_mode;
+      decision_first <= !acquired;
       peak_energy <= '0;
       mean <= '0;
     end
@@ -568,7 +570,8 @@ module ceq_searcher (
 
   // mode decision against the mode of the current slot
   assign equalizer_wanted = spread >= spread_threshold && geometry >= geom_threshold;
-  assign new_mode = decision_forced[1] || (!decision_forced[0] && equalizer_wanted);
+  // the first automatic decision after acquisition always picks the rake
+  assign new_mode = decision_forced[1] || (!decision_forced[0] && !decision_first && equalizer_wanted);
 
   // channel estimates of block 4, taken as conj(A)
   assign negated_i = -sum_i;
