@@ -128,7 +128,8 @@ module ceq_fir #(
   assign issue = start || (phase != 5'd0 && !phase[4]);
   assign last_issue = phase == 5'd15;
 
-  // sixteen read cycles and two spare, so a step lasts at least 18 cycles
+  // sixteen read cycles and two spare ones. The update operands of a step must hold until its
+  // last write-back, and tap loads get two free write cycles in every step.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
@@ -400,11 +401,8 @@ module ceq_fir #(
     if (!rst_n) begin
       tm_rd_en <= 1'b0;
       tap_pair <= '0;
-    end else if (restart) begin
-      tm_rd_en <= 1'b0;
-      tap_pair <= '0;
     end else begin
-      tm_rd_en <= issue;
+      tm_rd_en <= issue && !restart;
       if (issue) begin
         tap_pair <= phase[3:0];
       end
@@ -462,7 +460,7 @@ module ceq_fir #(
 
   ceq_clock_gate u_filter_gate (
     .clk         (clk),
-    .enable      (filter_busy || restart),
+    .enable      (filter_busy),
     .test_enable (scan_en),
     .gated_clk   (filter_clk)
   );
@@ -497,11 +495,14 @@ module ceq_fir #(
   // combined chip
   function automatic logic [15:0] chip_scale(logic [27:0] left, logic [27:0] right);
     logic [18:0] total;
+    logic [15:0] result;
     total = 19'(({left[27], left} + {right[27], right}) >> 10);
     if (total[18:15] == {4{total[15]}}) begin
-      return total[15:0];
+      result = total[15:0];
+    end else begin
+      result = {total[18], {15{~total[18]}}};
     end
-    return {total[18], {15{~total[18]}}};
+    return result;
   endfunction
 
   logic [20:0] window_power;
@@ -517,11 +518,14 @@ module ceq_fir #(
   // error against the pilot chip, and the step size
   function automatic logic [11:0] error_scale(logic [16:0] reference, logic [15:0] value);
     logic [16:0] difference;
+    logic [11:0] result;
     difference = reference - {value[15], value};
     if (difference[16:11] == {6{difference[11]}}) begin
-      return difference[11:0];
+      result = difference[11:0];
+    end else begin
+      result = {difference[16], {11{~difference[16]}}};
     end
-    return {difference[16], {11{~difference[16]}}};
+    return result;
   endfunction
 
   logic [16:0] reference_i;
@@ -603,7 +607,7 @@ module ceq_fir #(
     square_scaled <= 16'((square_sum_q + square_carry_q) >> 8);
   end
 
-  always_ff @(posedge filter_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_sum <= '0;
     end else if (restart) begin
@@ -613,7 +617,7 @@ module ceq_fir #(
     end
   end
 
-  // update operands of the step: e(t-2), zero unless chip t-2 was an equaliser chip
+  // update operands of the step: e(t-2), zero unless chip t-2 was an equalizer chip
   logic [23:0] update_error;
   logic [4:0]  update_shift;
 

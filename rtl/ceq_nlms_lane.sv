@@ -9,10 +9,13 @@ module ceq_nlms_lane (
 );
 
   function automatic logic [15:0] clamp16(logic [21:0] value);
+    logic [15:0] result;
     if (value[21:15] == {7{value[15]}}) begin
-      return value[15:0];
+      result = value[15:0];
+    end else begin
+      result = {value[21], {15{~value[21]}}};
     end
-    return {value[21], {15{~value[21]}}};
+    return result;
   endfunction
 
   // error and step size of the chip two steps back
