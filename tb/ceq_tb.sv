@@ -9,11 +9,14 @@ module ceq_tb;
   localparam int SEGMENT_LIMIT = 16;
   localparam int RESET_RELEASE_EDGE = 4;
   localparam int FIRST_LINE_EDGE = 8;
+  // an output seen more than one slot after a segment's marker belongs to that segment
   localparam int SWITCH_CYCLES = 51200;
   localparam int FIRST_SYMBOL_SPAN = 10301;
   localparam int SYMBOLS_PER_SLOT = 160;
   localparam int DRAIN_LIMIT = 40000;
   localparam int QUIET_CYCLES = 1000;
+  // register 8 reads as 0; this request is offered after a core reset when no command word is
+  // due, so that the first accepting edge is always checked
   localparam logic [15:0] SPARE_REQUEST = 16'h5008;
 
   logic        clk_core;
@@ -449,6 +452,7 @@ module ceq_tb;
     int edge_index;
     int latency;
 
+    // a restart may have cut the current segment short
     for (int k = segment_count - 1; k > symbol_segment; k--) begin
       if (switch_due(k)) begin
         int cut = symbol_start[symbol_segment + 1] - symbol_next;
@@ -652,12 +656,13 @@ module ceq_tb;
 
   always @(posedge clk_core) begin
     if (bench_running && !finished) begin
-      if ($isunknown({cmd_ready, sym_valid}) || (sym_valid && $isunknown({sym_code, sym_i, sym_q})))
+      // from a random start the power-on reset reaches some registers only at the first edge
+      if (core_edges > 1 && ($isunknown({cmd_ready, sym_valid}) || (sym_valid && $isunknown({sym_code, sym_i, sym_q}))))
         fail($sformatf("unknown value on cmd_ready, sym_valid or the symbol at cycle %0d", core_edges));
 
       // reset and synchronizer cycles
       if (!rst_core_n) begin
-        if (cmd_ready !== 1'b0 || sym_valid !== 1'b0)
+        if (core_edges > 1 && (cmd_ready !== 1'b0 || sym_valid !== 1'b0))
           fail($sformatf("cmd_ready %b sym_valid %b while rst_core_n is low, cycle %0d",
                          cmd_ready, sym_valid, core_edges));
         since_release = 0;
