@@ -37,3 +37,14 @@ check-tools:
 	@for tool in $(SYNTHESIS) $(firstword $(LAYOUT)) $(EQUIVALENCE) signoff verilator openroad python3; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools present"
+
+# cell count by unit at LANES = 3 and 4, for the sizing decision
+.PHONY: count
+count: $(SRAM_LIB)
+	@for lanes in 3 4; do \
+	  mkdir -p $(B)/count$$lanes; \
+	  BUILD_DIR=$(B)/count$$lanes LANES=$$lanes DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) \
+	    SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) TECH_LEF=$(TECH_LEF) SRAM_LEF=$(SRAM_LEF) \
+	    $(SYNTHESIS) tools/count.tcl > $(B)/count$$lanes/count.log 2>&1 || { tail -20 $(B)/count$$lanes/count.log; exit 1; }; \
+	  echo "LANES=$$lanes: see $(B)/count$$lanes/count.log"; \
+	done
