@@ -429,6 +429,62 @@ Timing budgets
 
 Multipliers are split into a partial-product stage and a final-adder stage.
 
+Sizing
+------
+
+The requirements estimate about 38,000 instances with four MAC lanes and
+accept three to six. The first synthesis at ss, with the units kept apart
+(``make count``, run 1 in runs/), counts the cells below. There are no buffers
+yet, so every cell counts as a logic cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at LANES = 4
+     - registers
+     - cells at LANES = 3
+   * - ``ceq_fir``
+     - 12,592
+     - 1,505
+     - 10,496
+   * - ``ceq_searcher``
+     - 8,477
+     - 1,481
+     - 8,442
+   * - ``ceq_despreader``
+     - 3,256
+     - 908
+     - 3,261
+   * - ``ceq_output``
+     - 1,447
+     - 377
+     - 1,471
+   * - ``ceq_command``
+     - 1,267
+     - 447
+     - 1,266
+   * - ``ceq_sample_fifo``
+     - 488
+     - 178
+     - 491
+   * - ``ceq_chip_writer``
+     - 298
+     - 97
+     - 295
+   * - top, wrappers and SRAMs
+     - 283
+     - 224
+     - 271
+   * - total
+     - 28,108
+     - 5,445
+     - 25,993
+
+LANES = 4 comes nearer 38,000 and is kept. The planned size is corrected to
+about 28,000 cells, since nothing is added to reach an estimate. The flat
+synthesis that the flow uses gives 28,263 cells, of which 5,270 are registers.
+
 Floorplan and power
 -------------------
 
@@ -449,6 +505,11 @@ cells and macros over the core area::
      - u_dp (west), u_tm0 and u_tm1 (centre), mirrored so that dout1 faces the band; the north-east corner is left for the command unit
    * - middle band
      - FIFO and writer (west), searcher (west-centre), filter lanes (centre), despreader and output (east)
+
+At the first synthesis (run 1 in runs/) the standard cells take 290,097 um2
+and the scan flops add 33,188 um2, which gives a core area of 3,604,966 um2,
+a core of 2,246.64 x 1,604.80 um, and a die with a 12 um margin around it.
+These figures are fixed at RTL freeze.
 
 The south row needs 4 x 479.78 + 3 x 80 = 2,159 um of core width. If the
 measured area leaves less than 40 um at either end, u_cb3 moves to the north
