@@ -583,8 +583,6 @@ module ceq_fir #(
   logic [23:0] error_now;
   logic [23:0] square_sum;
   logic [23:0] square_carry;
-  logic [23:0] square_sum_q;
-  logic [23:0] square_carry_q;
   logic [15:0] square_scaled;
 
   assign error_now = error_buffer[chip_index[0]];
@@ -595,6 +593,7 @@ module ceq_fir #(
     .WIDTH    (24),
     .SUBTRACT (1'b0)
   ) u_square (
+    .clk   (filter_clk),
     .a     ({error_now[11:0], error_now[23:12]}),
     .b     ({error_now[11:0], error_now[23:12]}),
     .sum   (square_sum),
@@ -602,9 +601,7 @@ module ceq_fir #(
   );
 
   always_ff @(posedge filter_clk) begin
-    square_sum_q <= square_sum;
-    square_carry_q <= square_carry;
-    square_scaled <= 16'((square_sum_q + square_carry_q) >> 8);
+    square_scaled <= 16'((square_sum + square_carry) >> 8);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -32,6 +32,7 @@ module ceq_mac_lane (
     .WIDTH    (28),
     .SUBTRACT (1'b1)
   ) u_real (
+    .clk   (clk),
     .a     ({tap_q, tap_i}),
     .b     ({x_q, x_i}),
     .sum   (real_sum),
@@ -44,6 +45,7 @@ module ceq_mac_lane (
     .WIDTH    (28),
     .SUBTRACT (1'b0)
   ) u_imag (
+    .clk   (clk),
     .a     ({tap_q, tap_i}),
     .b     ({x_i, x_q}),
     .sum   (imag_sum),
@@ -56,38 +58,23 @@ module ceq_mac_lane (
     .WIDTH    (20),
     .SUBTRACT (1'b0)
   ) u_power (
+    .clk   (clk),
     .a     ({x_q, x_i}),
     .b     ({x_q, x_i}),
     .sum   (power_sum),
     .carry (power_carry)
   );
 
-  logic [27:0] real_sum_q;
-  logic [27:0] real_carry_q;
-  logic [27:0] imag_sum_q;
-  logic [27:0] imag_carry_q;
-  logic [19:0] power_sum_q;
-  logic [19:0] power_carry_q;
-
-  always_ff @(posedge clk) begin
-    real_sum_q <= real_sum;
-    real_carry_q <= real_carry;
-    imag_sum_q <= imag_sum;
-    imag_carry_q <= imag_carry;
-    power_sum_q <= power_sum;
-    power_carry_q <= power_carry;
-  end
-
   // final adders fold into the accumulators
   always_ff @(posedge clk) begin
     if (first) begin
-      acc_i <= real_sum_q + real_carry_q;
-      acc_q <= imag_sum_q + imag_carry_q;
-      power <= power_sum_q + power_carry_q;
+      acc_i <= real_sum + real_carry;
+      acc_q <= imag_sum + imag_carry;
+      power <= power_sum + power_carry;
     end else begin
-      acc_i <= acc_i + real_sum_q + real_carry_q;
-      acc_q <= acc_q + imag_sum_q + imag_carry_q;
-      power <= power + power_sum_q + power_carry_q;
+      acc_i <= acc_i + real_sum + real_carry;
+      acc_q <= acc_q + imag_sum + imag_carry;
+      power <= power + power_sum + power_carry;
     end
   end
 

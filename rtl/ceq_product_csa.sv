@@ -4,13 +4,14 @@ module ceq_product_csa #(
   parameter int WIDTH = 28,
   parameter bit SUBTRACT = 1'b0
 ) (
+  input  logic                    clk,
   input  logic [1:0][A_WIDTH-1:0] a,
   input  logic [1:0][B_WIDTH-1:0] b,
   output logic [WIDTH-1:0]        sum,
   output logic [WIDTH-1:0]        carry
 );
 
-  // sum + carry = a[0] * b[0] +/- a[1] * b[1], modulo 2**WIDTH
+  // one cycle after a and b, sum + carry = a[0] * b[0] +/- a[1] * b[1], modulo 2**WIDTH
 
   localparam int ROWS = 2 * B_WIDTH + 1;
 
@@ -53,6 +54,41 @@ module ceq_product_csa #(
   localparam logic [WIDTH-1:0] OFFSET = offset();
   localparam int LEVELS = level_count();
 
+  // the bits of each row that can be set, through the same reduction as the logic below
+  function automatic logic [1:0][WIDTH-1:0] live_bits();
+    logic [WIDTH-1:0] live [ROWS];
+    logic [WIDTH-1:0] next [ROWS];
+    logic [WIDTH-1:0] x;
+    logic [WIDTH-1:0] y;
+    logic [WIDTH-1:0] z;
+    int count;
+    int groups;
+    for (int index = 0; index < ROWS - 1; index++) begin
+      live[index] = {WIDTH{1'b1}} << (index % B_WIDTH);
+    end
+    live[ROWS-1] = OFFSET;
+    next = live;
+    count = ROWS;
+    for (int level = 0; level < LEVELS; level++) begin
+      groups = count / 3;
+      for (int group = 0; group < groups; group++) begin
+        x = live[3*group];
+        y = live[3*group+1];
+        z = live[3*group+2];
+        next[2*group] = x | y | z;
+        next[2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+      for (int index = 3 * groups; index < count; index++) begin
+        next[index-groups] = live[index];
+      end
+      count = count - groups;
+      live = next;
+    end
+    return {live[1], live[0]};
+  endfunction
+
+  localparam logic [1:0][WIDTH-1:0] LIVE = live_bits();
+
   logic [WIDTH-1:0] rows [ROWS];
 
   // partial products
@@ -91,7 +127,30 @@ module ceq_product_csa #(
     end
   end
 
-  assign sum = g_level[LEVELS].row[0];
-  assign carry = g_level[LEVELS].row[1];
+  // partial-product register, without the bits that are always zero
+  logic [WIDTH-1:0] sum_d;
+  logic [WIDTH-1:0] carry_d;
+
+  assign sum_d = g_level[LEVELS].row[0];
+  assign carry_d = g_level[LEVELS].row[1];
+
+  for (genvar index = 0; index < WIDTH; index++) begin : g_bit
+    if (LIVE[0][index]) begin : g_sum
+      always_ff @(posedge clk) begin
+        sum[index] <= sum_d[index];
+      end
+    end else begin : g_sum_zero
+      assign sum[index] = 1'b0;
+    end
+    if (LIVE[1][index]) begin : g_carry
+      always_ff @(posedge clk) begin
+        carry[index] <= carry_d[index];
+      end
+    end else begin : g_carry_zero
+      assign carry[index] = 1'b0;
+    end
+  end
+
+  assert property (@(posedge clk) ((sum_d & ~LIVE[0]) | (carry_d & ~LIVE[1])) == '0);
 
 endmodule
