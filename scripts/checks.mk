@@ -1,0 +1,108 @@
+CHECKS := $(abspath build/checks)
+CHECK_DEF ?= $(B)/final.def
+CHECK_NETLIST ?= $(CHECKS)/layout/layout.v
+SKEW_SCHEDULE ?= flow/skew_schedule.tcl
+PARASITICS ?= build/signoff/ceq/parasitics
+SPEF_ss_100C_1v60 ?= $(PARASITICS)/ss_100C_1v60.spef
+SPEF_ff_n40C_1v95 ?= $(PARASITICS)/ff_n40C_1v95.spef
+SYNTH_NETLIST ?= $(B)/synth.v
+CHECK_THREADS ?= 4
+
+CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+SCAN_MODELS := tb/scan/cells.v tb/models/$(SRAM).v
+ARRIVALS := $(foreach corner,$(CLOCK_CORNERS),--arrivals $(firstword $(subst _, ,$(corner))) $(CHECKS)/clocks/arrivals_$(corner).tsv)
+OWN_CHECKS := check-utilization check-hold-buffers check-clocks check-offsets check-scan check-fourstate \
+  check-fourstate-synthesis check-fourstate-layout
+
+include tools/fourstate.mk
+
+.PHONY: own-checks own-check-tests own-checks-placed $(OWN_CHECKS)
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+check-utilization:
+	@python3 scripts/check_utilization.py --def $(CHECK_DEF) --settings flow/settings.tcl
+
+check-hold-buffers:
+	@python3 scripts/check_hold_buffers.py --def $(CHECK_DEF) --settings flow/settings.tcl
+
+# clock arrivals at each corner, with the extracted parasitics where the sign-off run left them
+$(CHECKS)/clocks/arrivals.key: $(CHECK_DEF) $(wildcard $(foreach corner,$(CLOCK_CORNERS),$(SPEF_$(corner)))) \
+  scripts/clock_arrivals.tcl $(FLOW_COMMON) FORCE
+	$(call key,$(CHECK_DEF) $(foreach corner,$(CLOCK_CORNERS),$(SPEF_$(corner))))
+$(CHECKS)/clocks/arrivals_%.tsv: $(CHECKS)/clocks/arrivals.key
+	@$(FLOW_ENV) CHECK_DEF=$(abspath $(CHECK_DEF)) CORNER_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$*.lib \
+	  SPEF=$(abspath $(SPEF_$*)) OUT=$@ \
+	  openroad -exit -no_init scripts/clock_arrivals.tcl > $(CHECKS)/clocks/arrivals_$*.log 2>&1 \
+	  || { tail -20 $(CHECKS)/clocks/arrivals_$*.log; rm -f $@; exit 1; }
+
+check-clocks: $(foreach corner,$(CLOCK_CORNERS),$(CHECKS)/clocks/arrivals_$(corner).tsv)
+	@python3 scripts/check_clocks.py tree $(ARRIVALS) --schedule $(SKEW_SCHEDULE)
+
+check-offsets: $(foreach corner,$(CLOCK_CORNERS),$(CHECKS)/clocks/arrivals_$(corner).tsv)
+	@python3 scripts/check_clocks.py offsets $(ARRIVALS) --schedule $(SKEW_SCHEDULE)
+
+# the netlist of the checked layout
+$(CHECKS)/layout/layout.key: $(CHECK_DEF) scripts/layout_netlist.tcl FORCE
+	$(call key,$(CHECK_DEF))
+$(CHECKS)/layout/layout.v: $(CHECKS)/layout/layout.key
+	@$(FLOW_ENV) CHECK_DEF=$(abspath $(CHECK_DEF)) OUT=$@ openroad -exit -no_init scripts/layout_netlist.tcl \
+	  > $(CHECKS)/layout/layout.log 2>&1 || { tail -20 $(CHECKS)/layout/layout.log; rm -f $@; exit 1; }
+
+check-scan: $(CHECK_NETLIST)
+	@python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --liberty $(SLOW_LIB) --models $(SCAN_MODELS) \
+	  --bench tb/scan/scan_tb.sv --out $(CHECKS)/scan --threads $(CHECK_THREADS)
+
+check-fourstate:
+	$(call run_fourstate,$(CHECKS)/fourstate/rtl,scripts/fourstate_tb.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/$(SRAM).v $(RTL_FILES))
+	@python3 scripts/check_fourstate.py --log $(CHECKS)/fourstate/rtl/sim.log --design rtl
+
+check-fourstate-synthesis:
+	$(call run_fourstate,$(CHECKS)/fourstate/synthesis,scripts/fourstate_tb.sv tb/models/$(SRAM).v $(CELL_MODELS) $(SYNTH_NETLIST),$(FOURSTATE_GATES))
+	@python3 scripts/check_fourstate.py --log $(CHECKS)/fourstate/synthesis/sim.log --design synthesis
+
+check-fourstate-layout: $(CHECK_NETLIST)
+	$(call run_fourstate,$(CHECKS)/fourstate/layout,scripts/fourstate_tb.sv tb/models/$(SRAM).v $(CELL_MODELS) $(CHECK_NETLIST),$(FOURSTATE_GATES))
+	@python3 scripts/check_fourstate.py --log $(CHECKS)/fourstate/layout/sim.log --design layout
+
+# a quick clock tree on the placed layout for use before routing, with no scheduled offsets
+$(CHECKS)/cts/clock_tree.def: $(B)/5_place.def scripts/clock_tree.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) THREADS=$(CHECK_THREADS) CHECK_DEF=$(B)/5_place.def OUT_DIR=$(@D) \
+	  openroad -exit -no_init scripts/clock_tree.tcl > $(@D)/clock_tree.log 2>&1 || { tail -20 $(@D)/clock_tree.log; exit 1; }
+	@: > $(@D)/skew_schedule.tcl
+
+own-checks-placed: $(CHECKS)/cts/clock_tree.def
+	@$(MAKE) --no-print-directory own-checks CHECK_DEF=$(CHECKS)/cts/clock_tree.def SKEW_SCHEDULE=$(CHECKS)/cts/skew_schedule.tcl
+
+# each check must fail on its bad case, with each line of $(2)
+define expect_failure
+	@mkdir -p $(CHECKS)/tests
+	@if $(3) > $(CHECKS)/tests/$(1).out 2>&1; then cat $(CHECKS)/tests/$(1).out; echo "$(1) passed its bad case"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" $(CHECKS)/tests/$(1).out || { cat $(CHECKS)/tests/$(1).out; echo "$(1) missed: $$line"; exit 1; }; done \
+	  < $(2)
+	@echo "$(1): bad case fails as expected"
+endef
+
+BAD_ARRIVALS := --arrivals ss tests/cases/clocks/ss.tsv --arrivals ff tests/cases/clocks/ff.tsv
+
+own-check-tests:
+	$(call expect_failure,utilization,tests/cases/utilization/bad.expected,\
+	  python3 scripts/check_utilization.py --def tests/cases/utilization/bad.def --settings flow/settings.tcl)
+	$(call expect_failure,hold_buffers,tests/cases/hold/bad.expected,\
+	  python3 scripts/check_hold_buffers.py --def tests/cases/hold/bad.def --settings flow/settings.tcl)
+	$(call expect_failure,clock_tree,tests/cases/clocks/tree.expected,\
+	  python3 scripts/check_clocks.py tree $(BAD_ARRIVALS) --schedule tests/cases/clocks/schedule.tcl)
+	$(call expect_failure,clock_offsets,tests/cases/clocks/offsets.expected,\
+	  python3 scripts/check_clocks.py offsets $(BAD_ARRIVALS) --schedule tests/cases/clocks/schedule.tcl)
+	$(call expect_failure,scan,tests/cases/scan/bad.expected,\
+	  python3 scripts/check_scan.py --netlist tests/cases/scan/bad.v --liberty $(SLOW_LIB) --models $(SCAN_MODELS) \
+	  --bench tb/scan/scan_tb.sv --out $(CHECKS)/tests/scan --threads $(CHECK_THREADS))
+	$(call run_fourstate,$(CHECKS)/tests/fourstate,scripts/fourstate_tb.sv tests/cases/fourstate/bad_ceq.sv)
+	$(call expect_failure,fourstate,tests/cases/fourstate/bad.expected,\
+	  python3 scripts/check_fourstate.py --log $(CHECKS)/tests/fourstate/sim.log --design rtl)
