@@ -189,6 +189,9 @@ def workload():
     case.forced(3, 2)
     case.idle(1300)
     segment = case.acquisition(41000, [(0, DISPERSIVE)], code=code)
+    # the marker that meets the prepared code restarts once while the writer waits
+    case.status(case.slot_line(segment, 1, 2000), 5)
+    case.status(case.slot_line(segment, 1, 2000), 0)
     case.forced(case.slot_line(segment, 3, 1500), 0)
     case.status(case.slot_line(segment, 10, 2000), 1)
     return case
@@ -196,32 +199,38 @@ def workload():
 
 def switch():
     case = Case("switch", 102)
-    case.thresholds(0, geom_on=3, geom_off=2)
-    chips = 11 * cm.SLOT + 100
-    channels = [(0, SINGLE), (2 * 3 * cm.SLOT, DISPERSIVE), (2 * 7 * cm.SLOT, SINGLE)]
-    segment = case.acquisition(chips, channels)
-    for slot in (2, 4, 6, 8, 10):
+    case.thresholds(0, mu=5, geom_on=3, geom_off=2)
+    channels = [(0, SINGLE), (2 * cm.SLOT, DISPERSIVE), (2 * 2 * cm.SLOT, SINGLE)]
+    segment = case.acquisition(4 * cm.SLOT + 400, channels)
+
+    # a dropped packet leaves every threshold as it was
+    case.send(case.slot_line(segment, 1, 1500), [0x3500, 0x2665, 0x7F7F, 0x3F1F, 0xFFFF, 0x0000])
+    for slot in (1, 2, 3):
         case.status(case.slot_line(segment, slot, 1900), 1)
         case.status(case.slot_line(segment, slot, 2000), 2)
+    case.status(case.slot_line(segment, 4, 300), 1)
     return case
 
 
 def forced():
     case = Case("forced", 103)
-    case.thresholds(0, conv_thr=700)
+    # the first equalizer slot ends below conv_thr, and the level step lifts the next one above restart_thr
+    case.thresholds(0, conv_thr=700, restart_thr=850, spread_off=0, geom_off=0)
     case.forced(1, 1)
     case.status(2, 7)
-    chips = 11 * cm.SLOT + 100
-    level_step = [(2 * 8 * cm.SLOT, 3.5)]
-    segment = case.acquisition(chips, [(0, [(20, 1.0), (22, 0.3j)])], steps=level_step)
-    case.forced(case.slot_line(segment, 5, 1500), 2)
-    case.status(case.slot_line(segment, 5, 1600), 7)
-    case.forced(case.slot_line(segment, 8, 1500), 0)
-    case.status(case.slot_line(segment, 8, 1600), 7)
-    case.thresholds(case.slot_line(segment, 8, 1700), conv_thr=700, rake_shift=6)
-    for slot in (3, 6, 7, 8, 9, 10):
+    level_step = [(2 * 7 * cm.SLOT, 3.5)]
+    segment = case.acquisition(8 * cm.SLOT + 500, [(0, [(20, 1.0), (22, 0.3j)])], steps=level_step)
+    case.forced(case.slot_line(segment, 4, 1500), 2)
+    case.status(case.slot_line(segment, 4, 1600), 7)
+    case.forced(case.slot_line(segment, 6, 1500), 0)
+    case.status(case.slot_line(segment, 6, 1600), 7)
+    case.thresholds(case.slot_line(segment, 6, 1700), conv_thr=700, restart_thr=850, spread_off=0, geom_off=0,
+                    rake_shift=6)
+    for slot in (3, 5, 6, 7):
         case.status(case.slot_line(segment, slot, 2000), 1)
         case.status(case.slot_line(segment, slot, 2100), 4)
+    case.status(case.slot_line(segment, 8, 300), 1)
+    case.status(case.slot_line(segment, 8, 400), 4)
     return case
 
 
@@ -229,144 +238,164 @@ def equalizer():
     case = Case("eq", 104)
     case.thresholds(0)
     case.forced(1, 2)
-    chips = 7 * cm.SLOT + 100
-    channels = [(0, DISPERSIVE), (2 * 4 * cm.SLOT, DISPERSIVE_TURNED)]
-    segment = case.acquisition(chips, channels)
-    for slot in (3, 4, 5, 6):
-        case.status(case.slot_line(segment, slot, 2000), 1)
-        case.status(case.slot_line(segment, slot, 2100), 4)
+    channels = [(0, DISPERSIVE), (2 * 3 * cm.SLOT, DISPERSIVE_TURNED)]
+    segment = case.acquisition(3 * cm.SLOT + 1200, channels)
+    for slot, chip in ((2, 2000), (3, 900)):
+        case.status(case.slot_line(segment, slot, chip), 1)
+        case.status(case.slot_line(segment, slot, chip + 50), 4)
     return case
 
 
 def resets():
     case = Case("resets", 105)
-    case.thresholds(0)
-    cut = 2 * cm.SLOT + 1500
-    channels = [(0, TWO_PATH)]
-    first = case.acquisition(cut, channels)
-    case.status(case.slot_line(first, 2, 300), 5)
+    case.thresholds(0, geom_on=12)
+    cut = 2 * cm.SLOT + 250
+
+    # the origin clamps at both ends of the hypothesis range
+    first = case.acquisition(cut, [(0, [(2, 1.0), (7, 0.5j)])])
+    case.status(case.slot_line(first, 1, 1900), 1)
+    case.status(case.slot_line(first, 1, 2000), 5)
 
     # held sample reset, first sample three lines after the last reset line
     case.idle(4, SMP_RESET)
     case.idle(2)
-    second = case.acquisition(cut, channels)
-    case.status(case.slot_line(second, 2, 300), 5)
+    second = case.acquisition(cut, [(0, [(60, 0.8), (127, 1.0)])])
+    case.status(case.slot_line(second, 1, 1900), 1)
+    case.status(case.slot_line(second, 1, 2000), 5)
 
     case.idle(1, SMP_PULSE)
     case.idle(1)
-    third = case.acquisition(cut, channels)
-    case.status(case.slot_line(third, 2, 300), 5)
-    case.status(case.slot_line(third, 2, 320), 7)
+    # a weak signal keeps the profile mean below 256
+    third = case.acquisition(cut, [(0, TWO_PATH)], rms=0.35)
+    case.status(case.slot_line(third, 1, 1900), 2)
+    case.status(case.slot_line(third, 1, 1950), 3)
+    case.status(case.slot_line(third, 1, 2000), 5)
+    case.status(case.slot_line(third, 1, 2020), 7)
 
     reset_line = len(case.lines)
     case.idle(1, CORE_RESET)
     case.idle(1)
     case.status(reset_line + 3, 7)
-    case.thresholds(reset_line + 4, rake_shift=5)
-    last = case.acquisition(3 * cm.SLOT + 100, channels)
-    case.status(case.slot_line(last, 2, 2000), 5)
-    case.status(case.slot_line(last, 2, 2000), 1)
+    case.thresholds(reset_line + 4, rake_shift=5, geom_on=12)
+    # next to the noise floor, where a few units of energy move the metrics
+    last = case.acquisition(2 * cm.SLOT + 400, [(0, TWO_PATH)], rms=0.24)
+    case.status(case.slot_line(last, 1, 1900), 2)
+    case.status(case.slot_line(last, 1, 1950), 3)
+    case.status(case.slot_line(last, 1, 2000), 5)
+    case.status(case.slot_line(last, 1, 2000), 1)
+    case.status(case.slot_line(last, 2, 300), 1)
     return case
 
 
 def gaps():
     case = Case("gaps", 106)
     case.thresholds(0)
-    chips = 5 * cm.SLOT + 100
+    chips = 3 * cm.SLOT + 1000
     gap = np.where(case.rng.random(2 * chips) < 0.05, case.rng.integers(1, 4, size=2 * chips), 0)
     gap[2 * 3000] = 300
-    gap[2 * 8001 + 1] = 250
+    gap[2 * 6001 + 1] = 250
     # paths beyond hypothesis 31 need the window origin
     segment = case.acquisition(chips, [(0, FAR_TWO_PATH)], gaps=gap)
-    case.forced(case.slot_line(segment, 2, 1500), 2)
-    case.status(case.slot_line(segment, 3, 2000), 3)
-    case.status(case.slot_line(segment, 4, 2000), 1)
+    case.forced(case.slot_line(segment, 1, 1500), 2)
+    case.status(case.slot_line(segment, 1, 2000), 1)
+    case.status(case.slot_line(segment, 2, 2000), 3)
+    case.status(case.slot_line(segment, 3, 600), 1)
     return case
 
 
 def fullscale():
     case = Case("fullscale", 107)
-    first = case.acquisition(3 * cm.SLOT + 1000, [(0, [(30, (1 + 1j) / np.sqrt(2))])], rms=200.0, snr_db=30.0, pilot_fraction=0.95)
-    for slot in (1, 2):
+    channel = [(30, (1 + 1j) / np.sqrt(2))]
+    segment = case.acquisition(3 * cm.SLOT + 1000, [(0, channel)], rms=200.0, snr_db=30.0, pilot_fraction=0.95)
+    for slot, chip in ((1, 1900), (2, 1900), (3, 150)):
         for register in (1, 2, 3, 4):
-            case.status(case.slot_line(first, slot, 1900 + 50 * register), register)
-    case.forced(case.slot_line(first, 2, 1500), 2)
-    second = case.acquisition(4 * cm.SLOT + 100, [(0, [(30, 1.0), (33, 0.8j)])], rms=90.0, snr_db=30.0,
-                              pilot_fraction=0.3)
-    for slot in (1, 2, 3):
-        for register in (1, 2, 3, 4):
-            case.status(case.slot_line(second, slot, 1900 + 50 * register), register)
+            case.status(case.slot_line(segment, slot, chip + 50 * register), register)
+    case.forced(case.slot_line(segment, 1, 1500), 2)
+    # the largest step size drives the pilot error into its clamp
+    case.thresholds(case.slot_line(segment, 2, 1500), mu=0)
     return case
 
 
 def backpressure():
     case = Case("backpressure", 108)
-    case.thresholds(0)
+    case.thresholds(0, mu=3)
     case.forced(1, 2)
-    chips = 5 * cm.SLOT + 500
-    first = case.acquisition(chips, [(0, TWO_PATH)])
-    for slot, chip in ((2, 300), (2, 1700), (3, 1000)):
-        line = case.slot_line(first, slot, chip)
+    first = case.acquisition(2 * cm.SLOT + 2300, [(0, TWO_PATH)])
+    for chip in (200, 700, 1200):
+        line = case.slot_line(first, 2, chip)
         case.mark(line, line + 70, READY_LOW)
-    line = case.slot_line(first, 4, 500)
+    line = case.slot_line(first, 2, 1500)
     case.mark(line, line + 1400, READY_LOW)
     case.idle(200)
-    second = case.acquisition(3 * cm.SLOT + 100, [(0, TWO_PATH)])
+    second = case.acquisition(2 * cm.SLOT + 400, [(0, TWO_PATH)])
     case.status(case.slot_line(second, 1, 2000), 5)
-    case.status(case.slot_line(second, 2, 2000), 1)
+    case.status(case.slot_line(second, 2, 300), 1)
     return case
 
 
 def commands():
     case = Case("commands", 110)
-    case.thresholds(0, rake_shift=5)
-    chips = 5 * cm.SLOT + 1000
-    first = case.acquisition(chips, [(0, TWO_PATH)])
+    # the spread passes spread_on on this channel, so only geom_on keeps the rake
+    case.thresholds(0, rake_shift=5, geom_on=20)
+    first = case.acquisition(3 * cm.SLOT + 2000, [(0, DISPERSIVE)])
 
     # unknown packets skip their payload
-    line = case.slot_line(first, 1, 1500)
+    line = case.slot_line(first, 1, 1300)
     case.send(line, [0x6300, 0x4002, 0x4002, 0x4002])
     case.send(line, [0xF000, 0x0200, 0x4002, 0x5007])
     case.status(line + 2, 7)
 
-    # malformed packets
-    line = case.slot_line(first, 1, 1700)
+    # malformed packets, with reserved bits of the spread and geometry words among them
+    line = case.slot_line(first, 1, 1450)
     case.send(line, [0x4003])
     case.send(line, [0x4102, 0x0000])
     case.send(line, [0x3500, 0x3443, 0x8804, 0x0402, 256, 1024])
+    case.send(line, [0x3500, 0x2953, 0x0884, 0x1402, 256, 1024])
+    case.send(line, [0x3500, 0x2953, 0x0804, 0x3402, 256, 1024])
+    case.send(line, [0x3500, 0x2953, 0x0804, 0x1462, 256, 1024])
     case.send(line, [0x2E00] + [0x8001] * 14)
     case.send(line, [0x1100, 0x2000])
     case.send(line, [0x5017])
     case.send(line, [0x4004])
     case.status(line + 2, 7)
+    case.status(case.slot_line(first, 1, 1750), 5)
+
+    # reserved positions of the other payload words are free
+    line = case.slot_line(first, 1, 1900)
+    case.thresholds(line, mu=9, rake_shift=5, geom_on=20, conv_thr=0x20A0, restart_thr=0xE0E0)
+    case.status(line + 2, 7)
     case.status(case.slot_line(first, 1, 2100), 5)
 
-    # code set takes effect at slot 3
-    line = case.slot_line(first, 2, 1500)
-    case.code_set(line, {c: 15 - c for c in range(10)})
-    line = case.slot_line(first, 2, 2000)
-    for register in (6, 5, 0, 1):
-        case.status(line, register)
-
     # truncated thresholds packet, then a harmless packet
-    line = case.slot_line(first, 3, 1400)
+    line = case.slot_line(first, 2, 1300)
     case.send(line, [0x3500, 0x3443, 0x0804])
     case.send(line + 100, [0x4000])
-    line = case.slot_line(first, 3, 2000)
-    for register in (6, 5, 3, 2, 4, 8, 15):
+
+    # code set takes effect at slot 3
+    line = case.slot_line(first, 2, 1600)
+    case.code_set(line, {c: 15 - c for c in range(10)})
+    line = case.slot_line(first, 2, 2000)
+    for register in (6, 5, 0, 1, 3, 2, 4):
+        case.status(line, register)
+    line = case.slot_line(first, 3, 300)
+    for register in (6, 1, 4, 8, 15):
         case.status(line, register)
 
     # new scrambling code, applied at an early marker
-    line = case.slot_line(first, 4, 1500)
+    line = case.slot_line(first, 3, 1300)
     case.code_set(line, {3: 4, 7: 8, 11: 12, 14: 1})
     code = 1000
     case.scrambling(line + 10, code)
-    second = case.acquisition(4 * cm.SLOT + 100, [(0, TWO_PATH)], code=code)
+    second = case.acquisition(2 * cm.SLOT + 400, [(0, TWO_PATH)], code=code)
     case.status(case.slot_line(second, 1, 2000), 0)
     case.status(case.slot_line(second, 1, 2000), 5)
-    for slot in (2, 3):
-        for register in (6, 1, 4):
-            case.status(case.slot_line(second, slot, 2000), register)
+
+    # enough malformed packets to saturate the dropped count
+    line = case.slot_line(second, 1, 2200)
+    for _ in range(256):
+        case.send(line, [0x4003])
+    for register in (6, 1, 4, 5):
+        case.status(case.slot_line(second, 2, 300), register)
     return case
 
 
