@@ -25,7 +25,7 @@ step() {
 }
 
 step model python3 -m pytest model -q
-step function signoff run signoff/ceq.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make ci-flow
 
 if [ "$failed" -gt 0 ]; then
