@@ -116,3 +116,69 @@ check-tests:
 	@while read -r line; do grep -qF "$$line" $(B)/bad_floorplan.out || { echo "missed: $$line"; exit 1; }; done \
 	  < tests/cases/floorplan/bad.expected
 	@echo "check_floorplan: bad case fails as expected"
+
+# clock trees, routing, fill and the layout's views
+SRAM_LEF_RUN := $(B)/lib/$(SRAM).lef
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+FLOW_ENV += SRAM_LEF=$(SRAM_LEF_RUN) SDC_SHIFT=$(SDC_SHIFT)
+LATE_COMMON := flow/scenes.tcl constraints/shift.sdc $(SRAM_LEF_RUN)
+
+.PHONY: cts route-global route eco finish gds routed-image signoff
+cts: $(B)/6_cts.odb
+route-global: $(B)/7_1_global.odb
+route: $(B)/7_route.odb
+eco: $(B)/8_eco.odb
+finish: $(B)/final.odb
+gds: $(B)/final.gds
+routed-image: runs/routed.png
+
+# the kit's sram lef has no antenna figures, so every input gets a gate area
+$(SRAM_LEF_RUN): $(SRAM_LEF)
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+$(B)/floorplan.key: $(SRAM_LEF_RUN)
+
+$(B)/cts.key: $(B)/5_place.odb flow/cts.tcl flow/skew_schedule.tcl $(LATE_COMMON) $(FLOW_COMMON) FORCE
+	$(call key)
+$(B)/6_cts.odb: $(B)/cts.key
+	$(call run_layout,cts,6_cts)
+
+$(B)/route_global.key: $(B)/6_cts.odb flow/route.tcl $(LATE_COMMON) $(FLOW_COMMON) FORCE
+	$(call key)
+$(B)/7_1_global.odb: $(B)/route_global.key
+	$(call run_layout,route,7_1_global,ROUTE_PART=global)
+
+$(B)/route.key: $(B)/7_1_global.odb flow/route.tcl $(LATE_COMMON) $(FLOW_COMMON) FORCE
+	$(call key)
+$(B)/7_route.odb: $(B)/route.key
+	$(call run_layout,route,7_route,ROUTE_PART=detail)
+
+$(B)/eco.key: $(B)/7_route.odb flow/eco.tcl $(LATE_COMMON) $(FLOW_COMMON) FORCE
+	$(call key)
+$(B)/8_eco.odb: $(B)/eco.key
+	$(call run_layout,eco,8_eco)
+
+$(B)/finish.key: $(B)/8_eco.odb flow/finish.tcl $(LATE_COMMON) $(FLOW_COMMON) FORCE
+	$(call key)
+$(B)/final.odb: $(B)/finish.key
+	$(call run_layout,finish,final)
+
+$(B)/final.gds: $(B)/final.odb flow/gds_merge.py flow/gds_layers.map $(SRAM_GDS) $(CELL_GDS)
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(B)/final.def -rd output=$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF_RUN)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	  -rd layer_map=flow/gds_layers.map > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
+	@tail -3 $(B)/gds.log
+
+runs/routed.png: $(B)/final.odb flow/image_routed.tcl
+	$(FLOW_ENV) IMAGE_DEF=$(B)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/image_routed.tcl > $(B)/image_routed.log 2>&1 || { tail -20 $(B)/image_routed.log; exit 1; }
+
+# the whole sign-off on the final layout, then the project's own checks; both verdicts
+# are printed, and the target fails if either failed
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
+endif
+signoff: $(B)/final.gds
+	@status=0; signoff run signoff/ceq.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) own-checks || status=1; exit $$status

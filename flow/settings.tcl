@@ -4,8 +4,11 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set rc_file $platform_dir/setRC.tcl
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+# the layout reads a copy whose inputs carry antenna gate areas, which the kit's lef lacks
+if {[info exists ::env(SRAM_LEF)]} { set sram_lef $::env(SRAM_LEF) }
 set dont_use {
   sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 }
@@ -17,7 +20,9 @@ set dont_use {
 # core_size {width height} in microns freezes the outline, and CORE_SIZE overrides it
 set utilization 0.46
 set aspect 1.4
-set core_size {}
+# frozen at the first synthesis; the south row then leaves 43.7 um at each end, over
+# the 40 um at which u_cb3 would move north, so u_cb3 stays in the south row
+set core_size {2246.64 1604.80}
 if {[info exists ::env(CORE_SIZE)]} { set core_size $::env(CORE_SIZE) }
 set core_margin 12.0
 set site unithd
@@ -58,9 +63,31 @@ set strap_width 1.6
 set strap_pitch 27.2
 set strap_offset 13.6
 
+# clock tree and repair
+set clock_max_skew 0.3
+set clock_match_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_match_tolerance 0.1
+set setup_margin 0.1
+set hold_margin 0.15
+set hold_pad_cell sky130_fd_sc_hd__dlygate4sd1_1
+set macro_pin_names {^(addr[01]|wmask0)\[}
+set macro_pin_driver sky130_fd_sc_hd__buf_8
+
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4
+set route_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1}
+set diode_master sky130_fd_sc_hd__diode_2
+set tie_master sky130_fd_sc_hd__conb_1
+# percent kept below the antenna ratios of the technology lef
+set antenna_margin 30
+set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set fill_rules $platform_dir/fill.json
+
+# extraction by the kit's rules, max at the slow corner and min at the fast one;
+# the rules hold no via resistance, so each cut gets the kit's ohms
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
+set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # placement
 set place_density 0.60
