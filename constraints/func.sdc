@@ -66,3 +66,8 @@ set_max_delay 13.02 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_cl
 set_max_delay 13.02 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# the chain that holds the clk_smp registers starts on them, so its scan_in input meets
+# the crossing limit above; scan_en is 0 here and the tester holds scan_in, so the
+# tester budget plus one clk_core period bounds that input instead
+set_max_delay 23.02 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_smp]
+
