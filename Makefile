@@ -170,6 +170,10 @@ $(B)/final.gds: $(B)/final.odb flow/gds_merge.py flow/gds_layers.map $(SRAM_GDS)
 	  -rd layer_map=flow/gds_layers.map > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
 	@tail -3 $(B)/gds.log
 
+# the small picture at the top of the README
+runs/layout_small.png: runs/routed.png
+	convert $< -resize 480x $@
+
 runs/routed.png: $(B)/final.odb flow/image_routed.tcl
 	$(FLOW_ENV) IMAGE_DEF=$(B)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/image_routed.tcl > $(B)/image_routed.log 2>&1 || { tail -20 $(B)/image_routed.log; exit 1; }

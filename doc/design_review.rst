@@ -39,12 +39,12 @@ First review
      - The first decision reads a profile half never written since reset, and after many rake slots a switch to the equalizer filters with taps frozen long before.
      - serious
      - Each profile half has a valid bit, tap sets are cleared at every restart, no decision or symbol comes before the first loaded taps, the standby equalizer set is seeded from new rake taps on a switch, and every switch clears the converged state.
-     - ``forced`` (many rake slots, then the equalizer); the four-state start-up simulation of the issue that adds sign-off scripts.
+     - ``forced`` (many rake slots, then the equalizer); the four-state start-up simulation of the RTL and of the synthesized and routed netlists (``make own-checks``).
    * - R5
      - An early macro clock cannot be built from leaf delay, and a 1.5 ns offset at ss shrinks to about 0.6 ns at ff, so no scheduled value holds within 0.25 ns at both corners.
      - serious
      - Offsets are capped near 0.8 ns at ss, late ones are built from leaf delay and early ones from a branch tapped higher in the tree, and the macros' write and read clocks are scheduled apart.
-     - The offset script at ss and ff, after the clock tree is built (not run yet).
+     - The offset script at ss and ff on the routed layout (run 4): no path called for an offset, so the schedule is empty, and the SRAM clock pins arrive within 0.10 ns of the register mean at both corners.
    * - R6
      - Twelve full-adder delays per stage arrive about 4 ns late at ss once clock-to-output, setup, skew and clock OCV are counted.
      - serious
@@ -74,12 +74,12 @@ First review
      - 140 SRAM address and mask pins at about 10 fF reach 50 to 86 ps of slew, against the macro's 40 ps limit.
      - minor
      - Strong drivers at the halo edge in the side channels; a pin still over the limit is listed with its figure and reason.
-     - Slew at these pins at ss in the first routed timing (not run yet).
+     - Run 4: strong drivers at the halo edge bring the worst slew at these pins from 0.585 ns to 0.082 ns at ss; the 140 pins are listed under the sign-off configuration's macro pins with that reason.
    * - R12
      - Four macros and three 80 um gaps need 2,159 um of core width, which leaves about 49 um at each end at 340,000 um2 of cells.
      - minor
      - If the measured area leaves less than 40 um, u_cb3 moves to the north row before the outline is frozen.
-     - The floorplan at RTL freeze (not run yet).
+     - The floorplan at RTL freeze (run 1 and run 4): the south row leaves 43.7 um at each end, so u_cb3 stays in the south row.
 
 Second review
 -------------
@@ -97,12 +97,12 @@ Second review
      - A sample-side reset alone clears the core's FIFO pointers asynchronously, just before a clk_core edge, while the writer is running, so the writer's state can load partly and stay misaligned.
      - serious
      - The sample-side reset is caught asynchronously, synchronized into clk_core, and there clears the read side and restarts the datapath synchronously. No clk_core flop is cleared asynchronously except by the core's own reset, and the write side stays in reset until the read side is clear.
-     - ``resets``; the crossing check of the sign-off command on the netlist.
+     - ``resets``; the crossing check of the sign-off command on the routed netlist (run 4).
    * - S2
      - The searcher spans 64 chips and the filter 16, with no window origin, so paths at hypotheses 50 and 54 get no taps or taps 16 chips away.
      - serious
      - The first decision after acquisition fixes an even window origin from the peak, shared by both modes. A finger at hypothesis h sets tap o+31-h, fingers outside the window are left out, and the origin changes only at the next acquisition.
-     - A bench run whose strongest paths lie beyond hypothesis 31.
+     - ``gaps``: paths at hypotheses 50 and 54, origin 46 read back; ``resets``: peaks at hypotheses 2 and 127 for the origin clamps.
    * - S3
      - No rule covers a full output queue, so a burst can vanish and the combiner places every later symbol one position early.
      - serious

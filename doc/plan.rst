@@ -509,7 +509,8 @@ cells and macros over the core area::
 At the first synthesis (run 1 in runs/) the standard cells take 290,097 um2
 and the scan flops add 33,188 um2, which gives a core area of 3,604,966 um2,
 a core of 2,246.64 x 1,604.80 um, and a die with a 12 um margin around it.
-These figures are fixed at RTL freeze.
+The RTL was frozen at commit 3b7bec6, and the outline with it. A later change
+of the RTL needs a reason from a report, a review or a failing test.
 
 The south row needs 4 x 479.78 + 3 x 80 = 2,159 um of core width. If the
 measured area leaves less than 40 um at either end, u_cb3 moves to the north

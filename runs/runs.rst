@@ -1,0 +1,45 @@
+Runs
+====
+
+Each layout run that decided something, with its record. Slack is the
+sign-off command's where a sign-off run was made, and the flow's own
+otherwise. Area is standard cells, fill and taps aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS at ss
+     - TNS
+     - hold WNS at ff
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - 1
+     - 3b64d0a
+     - detailed placement
+     - +1.09 ns (ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not checked
+     - 290,097 um2 (synthesis)
+     - 01_first_placement.rst
+   * - 4
+     - e925336 (RTL b6d3c64)
+     - GDS and a whole sign-off run
+     - -0.93 ns (one unused scan input), +1.04 ns after the constraint fix
+     - -0.93 ns, then 0
+     - +0.133 ns
+     - 0
+     - 0
+     - 355,446 um2
+     - 04_routed_signoff.rst
+
+Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
+reference model (02_equalizer_step.rst) and run 3 the first mutant draw
+(03_mutants.rst). signoff.csv holds the figures that the sign-off command
+recorded.
