@@ -508,7 +508,8 @@ cells and macros over the core area::
 
 At the first synthesis (run 1 in runs/) the standard cells take 290,097 um2
 and the scan flops add 33,188 um2, which gives a core area of 3,604,966 um2,
-a core of 2,246.64 x 1,604.80 um, and a die with a 12 um margin around it.
+a core of 2,246.64 x 1,604.80 um, and with a 12 um margin around it a die of
+2,270.56 x 1,626.56 um (3,693,202 um2).
 The RTL was frozen at commit 3b7bec6, and the outline with it. A later change
 of the RTL needs a reason from a report, a review or a failing test.
 
