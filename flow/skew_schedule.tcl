@@ -4,14 +4,14 @@
 #
 # no path calls for an offset, so the schedule is empty; on the routed layout, with
 # the kit's max rc at ss and min rc at ff, the worst clk_core paths are
-#   register to register, setup at ss          +1.09 ns
-#   into the write ports (clk0), setup at ss   +1.27 ns (u_tm0, u_tm1 write-back)
-#   into the read ports (clk1), setup at ss    +9.49 ns
-#   out of the read ports (dout1), setup at ss +4.39 ns (from the falling edge)
-#   register to register, hold at ff           +0.14 ns
-#   into and out of the srams, hold at ff      +0.21 ns
-# and the sram clock pins arrive -0.10 to +0.04 ns from the register mean at ss and
-# -0.05 to +0.03 ns at ff
+#   any path, setup at ss                      +0.87 ns
+#   into the write ports (clk0), setup at ss   +1.22 ns (u_tm0, u_tm1 write-back)
+#   into the read ports (clk1), setup at ss    +9.50 ns
+#   out of the read ports (dout1), setup at ss +3.60 ns (from the falling edge)
+#   any path, hold at ff                       +0.12 ns
+#   into and out of the srams, hold at ff      +0.23 ns
+# and the sram clock pins arrive -0.22 to -0.02 ns from the register mean at ss and
+# -0.11 to -0.01 ns at ff
 set skew_schedule {}
 
 set skew_buffer sky130_fd_sc_hd__clkbuf_2

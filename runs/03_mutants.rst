@@ -36,7 +36,6 @@ design was left as it was:
    * - ``in_window_previous`` at the LEVEL state
      - none
      - the flag is written again by every profile read before the finger test uses it, and a finger also needs ``above_previous``, which the same state clears, so the mutant changes no output
-     -
 
 .. list-table::
    :header-rows: 1

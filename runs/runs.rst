@@ -38,6 +38,16 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 355,446 um2
      - 04_routed_signoff.rst
+   * - 5
+     - 9edf5ea
+     - GDS, sign-off timing checks
+     - +1.01 ns
+     - 0
+     - +0.116 ns
+     - 0
+     - 0 router violations; the DRC deck not run
+     - 357,335 um2
+     - 05_rebuild.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
