@@ -28,7 +28,9 @@ if {$::env(ROUTE_PART) eq "global"} {
   global_connect
   global_route -end_incremental
 
-  repair_antennas $diode_master -ratio_margin $antenna_margin
+  # diodes alone, since a load gate put on a clock net stands in the tree with its
+  # output open
+  repair_antennas $diode_master -ratio_margin $antenna_margin -diode_only
   check_antennas
   check_placement
 

@@ -4,14 +4,14 @@
 #
 # no path calls for an offset, so the schedule is empty; on the routed layout, with
 # the kit's max rc at ss and min rc at ff, the worst clk_core paths are
-#   any path, setup at ss                      +0.87 ns
-#   into the write ports (clk0), setup at ss   +1.22 ns (u_tm0, u_tm1 write-back)
-#   into the read ports (clk1), setup at ss    +9.50 ns
-#   out of the read ports (dout1), setup at ss +3.60 ns (from the falling edge)
-#   any path, hold at ff                       +0.12 ns
+#   any path, setup at ss                      +0.84 ns
+#   into the write ports (clk0), setup at ss   +0.84 ns (u_tm0, u_tm1 write-back)
+#   into the read ports (clk1), setup at ss    +9.56 ns
+#   out of the read ports (dout1), setup at ss +3.62 ns (from the falling edge)
+#   any path, hold at ff                       +0.11 ns
 #   into and out of the srams, hold at ff      +0.23 ns
-# and the sram clock pins arrive -0.22 to -0.02 ns from the register mean at ss and
-# -0.11 to -0.01 ns at ff
+# and the sram clock pins arrive 0.03 to 0.24 ns ahead of the register mean at ss
+# and 0.02 to 0.12 ns ahead at ff
 set skew_schedule {}
 
 set skew_buffer sky130_fd_sc_hd__clkbuf_2

@@ -48,6 +48,16 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0 router violations; the DRC deck not run
      - 357,335 um2
      - 05_rebuild.rst
+   * - 6
+     - this record's commit
+     - GDS and a whole sign-off run, SIGNOFF PASS
+     - +0.96 ns
+     - 0
+     - +0.107 ns
+     - 0
+     - 0
+     - 358,215 um2
+     - 06_signoff_pass.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
