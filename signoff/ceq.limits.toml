@@ -76,3 +76,10 @@ max = 200
 [[goal]]
 figure = "bench_max_mode_latency_delta_cycles"   # FIGURE mode_latency_delta_cycles
 max = 0
+
+# outline fixed at RTL freeze: core 2,246.64 x 1,604.80 um (1.4:1 at 46% counting
+# the SRAMs) with a 12 um margin, so the die is 2,270.56 x 1,626.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 3693100
+max = 3693300
