@@ -75,30 +75,36 @@ proc grid_top {y} {
 set south_y [grid_top [expr {$core_y + $macro_edge_gap}]]
 set north_y [grid_top [expr {$core_y + $core_height - $macro_edge_gap - $macro_height}]]
 
-# the lef puts port 1 (dout1, clk1, addr1[0]) on the top edge of the sram in R0, so
-# the south row stays R0 and the north row is mirrored about x (MX) to face the band
-set column 0
-foreach name $south_row {
-  set x [expr {$row_x + $column * ($macro_width + $macro_gap)}]
-  place_macro -macro_name [[dict get $macros $name] getName] -location [list $x $south_y] -orientation R0 -exact
-  incr column
+# each macro turns the port whose paths bind towards the band between the rows. In R0
+# the lef has the read port (dout1, clk1) on the top edge and the write port (din0, clk0)
+# on the bottom edge, so MX swaps them
+proc macro_orientation {name row} {
+  global macro_facing
+  set port [dict get $macro_facing $name]
+  if {$port ni {read write}} { error "floorplan: $name faces its $port port, which is neither read nor write" }
+  if {($row eq "south") == ($port eq "read")} { return R0 }
+  return MX
 }
-set column 0
-foreach name $north_row {
-  set x [expr {$row_x + $column * ($macro_width + $macro_gap)}]
-  place_macro -macro_name [[dict get $macros $name] getName] -location [list $x $north_y] -orientation MX -exact
-  incr column
+foreach row {south north} y [list $south_y $north_y] {
+  set column 0
+  foreach name [set ${row}_row] {
+    set x [expr {$row_x + $column * ($macro_width + $macro_gap)}]
+    place_macro -macro_name [[dict get $macros $name] getName] -location [list $x $y] \
+      -orientation [macro_orientation $name $row] -exact
+    incr column
+  }
 }
 
-# read port towards the band
+# binding port towards the band
 set band_low [expr {$south_y + $macro_height}]
 set band_high $north_y
 dict for {name inst} $macros {
   $inst setPlacementStatus FIRM
+  set pin [expr {[dict get $macro_facing $name] eq "read" ? "dout1" : "din0"}]
   set count 0
   set y 0.0
   foreach term [$inst getITerms] {
-    if {[string match dout1* [[$term getMTerm] getName]]} {
+    if {[string match $pin* [[$term getMTerm] getName]]} {
       lassign [$term getAvgXY] ok term_x term_y
       set y [expr {$y + double($term_y) / $dbu}]
       incr count
@@ -108,7 +114,7 @@ dict for {name inst} $macros {
   set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set y [expr {$y / $count}]
   if {($name in $south_row && $y < $middle) || ($name in $north_row && $y > $middle)} {
-    error "floorplan: dout1 of $name faces away from the middle band"
+    error "floorplan: $pin of $name faces away from the middle band"
   }
 }
 

@@ -31,6 +31,11 @@ set site_width 0.46
 
 set south_row {u_cb0 u_cb1 u_cb2 u_cb3}
 set north_row {u_dp u_tm0 u_tm1}
+# port whose paths bind, turned to the band: the tap memories' write-back loop into
+# din0, and the read data out of dout1 elsewhere
+set macro_facing {
+  u_cb0 read u_cb1 read u_cb2 read u_cb3 read u_dp read u_tm0 write u_tm1 write
+}
 set macro_gap 80.0
 set macro_edge_gap 60.0
 set macro_halo 20.0
@@ -70,6 +75,12 @@ set clock_match_tolerance 0.1
 set setup_margin 0.1
 set hold_margin 0.15
 set hold_pad_cell sky130_fd_sc_hd__dlygate4sd1_1
+# registers of the delayed-lms loop, from the tap read to the write-back sum
+set loop_registers {
+  u_tm0.read_data* u_tm1.read_data*
+  u_fir.*u_nlms0.tap_product* u_fir.*u_nlms0.tap_scale* u_fir.*u_nlms0.tap_add* u_fir.*u_nlms0.term_*
+  u_fir.*u_nlms1.tap_product* u_fir.*u_nlms1.tap_scale* u_fir.*u_nlms1.tap_add* u_fir.*u_nlms1.term_*
+}
 set macro_pin_names {^(addr[01]|wmask0)\[}
 set macro_pin_driver sky130_fd_sc_hd__buf_8
 

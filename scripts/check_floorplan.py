@@ -203,14 +203,21 @@ def check(design, settings, sizes, scan_chains, legal, failures):
         return
     gap = float(settings["macro_gap"])
     edge_gap = float(settings["macro_edge_gap"])
-    for row, orientation in ((south, "R0"), (north, "MX")):
+    facing = dict(zip(settings["macro_facing"][0::2], settings["macro_facing"][1::2]))
+    for row in (south, north):
         for index, name in enumerate(row):
             component = macros[name]
             actual = DEF_ORIENTATIONS.get(component["orient"], component["orient"])
+            port = facing.get(name)
+            if port not in ("read", "write"):
+                fail(f"{name} has no binding port (read or write) in macro_facing")
+                continue
+            # in R0 the read port is on the top edge and the write port on the bottom edge
+            orientation = "R0" if (row is south) == (port == "read") else "MX"
             if actual not in ("R0", "MX"):
                 fail(f"{name} has orientation {actual}; only R0 and MX keep the met4 pins on the top and bottom edges")
             elif actual != orientation:
-                fail(f"{name} has orientation {actual}, {orientation} turns its read port to the middle band")
+                fail(f"{name} has orientation {actual}, {orientation} turns its {port} port to the middle band")
             x1, y1, x2, y2 = box_of(component, sizes)
             distance = y1 - core_y1 if row is south else core_y2 - y2
             if abs(distance - edge_gap) > EDGE_GAP_TOLERANCE:
@@ -382,7 +389,7 @@ def main():
     failures = []
     try:
         settings = read_settings(arguments.settings)
-        for key in ("utilization", "aspect", "row_height", "south_row", "north_row", "macro_gap", "macro_edge_gap",
+        for key in ("utilization", "aspect", "row_height", "south_row", "north_row", "macro_facing", "macro_gap", "macro_edge_gap",
                     "macro_halo", "sram_master", "tap_master", "signal_layers", "clock_layers", "scan_chains",
                     "cell_lef", "sram_lef"):
             if key not in settings:

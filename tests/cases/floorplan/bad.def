@@ -14,8 +14,8 @@ COMPONENTS 10 ;
     - u_cb2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1237080 72500 ) N ;
     - u_cb3.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1776860 72500 ) N ;
     - u_dp.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 97520 1217900 ) FS ;
-    - u_tm0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 657300 1217900 ) FS ;
-    - u_tm1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1217080 1217900 ) N ;
+    - u_tm0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 657300 1217900 ) N ;
+    - u_tm1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1217080 1217900 ) FS ;
     - flop_0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 40000 800000 ) N ;
     - flop_1 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 60000 800000 ) N ;
     - inv_0 sky130_fd_sc_hd__inv_1 + PLACED ( 300000 470000 ) N ;
