@@ -406,6 +406,44 @@ the reset synchronizers. In ``func`` both ``scan_en`` and ``scan_mode`` are 0,
 in ``shift`` both are 1, and the tester's 25 MHz clock drives both clock
 pins.
 
+Clock tree and scheduled offsets
+--------------------------------
+
+clk_core has one balanced tree, with insertion delay at most 3.5 ns and skew at
+most 0.6 ns across the balanced registers at ss and at ff. clk_smp is brought
+level with it by clock buffers at its root. A few clock pins are clocked apart
+from the balanced tree on purpose. Each such offset is written in the skew
+schedule of the flow (flow/skew_schedule.tcl) with its reason and the paths
+that call for it, lies within 1.5 ns of the tree, and is achieved within
+0.25 ns of its scheduled value at both ss and ff.
+
+A late offset is built from clock buffers on the leaf net after the tree. Gate
+delay shrinks by a factor of about 2.7 to 3.4 from ss to ff, so an offset of
+a ns at ss is a third of that or more at ff, and the scheduled value lies
+between the two. Both corners then stay within 0.25 ns only for a up to about
+0.7 ns at ss. An early offset would need its own branch tapped higher in the
+tree, since leaf delay can only add.
+
+The schedule is chosen from a slack table of every SRAM clock pin and of the
+delayed-LMS loop registers, setup at ss and hold at ff. The separate clock pins
+of each macro let the write port (clk0) and the read port (clk1) be scheduled
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - scheduled offset
+     - reason
+   * - u_tm0.u_macro/clk0, u_tm1.u_macro/clk0
+     - +0.30 ns
+     - The delayed-LMS write-back (term and tap_add registers, the clamped sum, din0) is the only SRAM path with less than 3.7 ns of setup slack. Its launching registers cannot move earlier, because their own inputs have no more slack, so the write clocks are made late.
+
+Every other SRAM port has 3.8 ns or more, and the read arcs do not bind, so no
+early branch is built. No register is scheduled, so the scan chains cross no
+offset group. The hold that a late write clock takes from the paths into the
+write port at ff is restored by hold repair.
+
 Timing budgets
 --------------
 
@@ -500,9 +538,9 @@ cells and macros over the core area::
    * - region
      - contents
    * - south row
-     - u_cb0 to u_cb3 west to east, 80 um apart and 60 um from the core edge, dout1 facing the band
+     - u_cb0 to u_cb3 west to east, 80 um apart and 60 um from the core edge, read port (dout1) facing the band
    * - north row
-     - u_dp (west), u_tm0 and u_tm1 (centre), mirrored so that dout1 faces the band; the north-east corner is left for the command unit
+     - u_dp (west), mirrored so that its read port faces the band, and u_tm0 and u_tm1 (centre), unmirrored so that their write port (din0, clk0) faces the band; the north-east corner is left for the command unit
    * - middle band
      - FIFO and writer (west), searcher (west-centre), filter lanes (centre), despreader and output (east)
 
@@ -512,6 +550,14 @@ a core of 2,246.64 x 1,604.80 um, and with a 12 um margin around it a die of
 2,270.56 x 1,626.56 um (3,693,202 um2).
 The RTL was frozen at commit 3b7bec6, and the outline with it. A later change
 of the RTL needs a reason from a report, a review or a failing test.
+
+Each macro turns the port whose paths bind towards the band. The SRAM has its
+read port (dout1, clk1) on the top edge and its write port (din0, clk0,
+addr0 and the write controls) on the bottom and left edges. The read data of
+the chip buffer and the delay profile leave after the falling edge with half
+a cycle, while the write data of the tap memories comes from the delayed-LMS
+sum at the end of a full cycle of adders, so the tap memories face the band
+with their write port. Run 7 compares both choices at global routing.
 
 The south row needs 4 x 479.78 + 3 x 80 = 2,159 um of core width. If the
 measured area leaves less than 40 um at either end, u_cb3 moves to the north

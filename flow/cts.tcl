@@ -86,6 +86,7 @@ estimate_parasitics -placement
 report_clock_figures {clk_core clk_smp} [scheduled_registers]
 report_added_cells "hold repair" $cells_before
 report_slack
+report_offset_table
 report_design_area
 report_checks -path_delay max -scenes func_ss -group_path_count 10 -format end > $build_dir/6_cts.setup.rpt
 report_checks -path_delay min -scenes func_ff -group_path_count 10 -format end > $build_dir/6_cts.hold.rpt

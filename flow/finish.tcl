@@ -19,6 +19,7 @@ report_clock_figures {clk_core clk_smp} [scheduled_registers]
 report_slack
 report_macro_slack
 report_macro_clocks
+report_offset_table
 report_macro_pin_slew
 lift_case_analysis
 report_check_types -max_slew -max_capacitance -max_fanout -violators

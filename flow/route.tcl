@@ -37,6 +37,7 @@ if {$::env(ROUTE_PART) eq "global"} {
   estimate_parasitics -global_routing
   report_clock_figures {clk_core clk_smp} [scheduled_registers]
   report_slack
+  report_offset_table
   report_design_area
   report_checks -path_delay max -scenes func_ss -group_path_count 10 -format end > $build_dir/7_1_global.setup.rpt
   report_checks -path_delay min -scenes func_ff -group_path_count 10 -format end > $build_dir/7_1_global.hold.rpt

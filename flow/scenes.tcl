@@ -200,3 +200,42 @@ proc report_macro_pin_slew {} {
   puts [format "sram pin slew at ss: %d pins, %.3f to %.3f ns, worst %s" [llength $slews] \
     [lindex $slews 0 0] [lindex $slews end 0] [lindex $slews end 1]]
 }
+
+# slack table of the sram clock pins and the delayed-lms loop registers: setup into
+# and out of each at ss, hold at ff, and the clock arrival from the register mean
+proc report_offset_table {} {
+  global loop_registers
+  set rows {}
+  foreach inst [sram_instances] {
+    set name [$inst getName]
+    foreach port {0 1} {
+      set into [get_pins -quiet "$name/addr$port* $name/din$port* $name/wmask$port* $name/csb$port $name/web$port"]
+      set out [get_pins -quiet $name/dout$port*]
+      if {$port == 0} { set out {} }
+      lappend rows [list $name/clk$port [get_pins $name/clk$port] [list -to $into] [list -through $out]]
+    }
+  }
+  foreach pattern $loop_registers {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} { error "offset table: no register matches $pattern" }
+    lappend rows [list "$pattern ([llength $cells])" [get_pins -of_objects $cells -filter "is_clock"] \
+      [list -to $cells] [list -from $cells]]
+  }
+  set means {}
+  foreach scene {func_ss func_ff} { dict set means $scene [mean [clock_arrivals clk_core $scene [scheduled_registers]]] }
+  puts [format "%-44s %8s %8s %8s %8s %8s %8s" "offset table" "in ss" "out ss" "in ff" "out ff" "clk ss" "clk ff"]
+  foreach row $rows {
+    lassign $row label clocks into out
+    set line [format "%-44s" $label]
+    foreach {side scene options} [list max func_ss $into max func_ss $out min func_ff $into min func_ff $out] {
+      set slack ""
+      if {[llength [lindex $options 1]]} { set slack [path_slack -path_delay $side -scenes $scene {*}$options] }
+      append line [format " %8s" [expr {$slack eq "" ? "-" : [format %.2f $slack]}]]
+    }
+    foreach scene {func_ss func_ff} {
+      set times [lmap pin $clocks { clock_arrival $pin $scene clk_core }]
+      append line [format " %+8.3f" [expr {[mean $times] - [dict get $means $scene]}]]
+    }
+    puts $line
+  }
+}

@@ -1,18 +1,23 @@
 # one {name offset} entry each: a register, or a macro clock pin such as
-# u_tm0.u_macro/clk0, with its offset in ns at ss from the mean arrival of clk_core,
-# and above it the reason and the paths that call for it
+# u_tm0.u_macro/clk0, with its offset in ns from the mean arrival of the balanced
+# clk_core registers. A buffer-built offset shrinks about 2.7 times from ss to ff, so
+# the value lies midway between the two arrivals, each held within 0.25 ns of it.
+# Above each entry stand its reason and the paths that call for it.
 #
-# no path calls for an offset, so the schedule is empty; on the routed layout, with
-# the kit's max rc at ss and min rc at ff, the worst clk_core paths are
-#   any path, setup at ss                      +0.84 ns
-#   into the write ports (clk0), setup at ss   +0.84 ns (u_tm0, u_tm1 write-back)
-#   into the read ports (clk1), setup at ss    +9.56 ns
-#   out of the read ports (dout1), setup at ss +3.62 ns (from the falling edge)
-#   any path, hold at ff                       +0.11 ns
-#   into and out of the srams, hold at ff      +0.23 ns
-# and the sram clock pins arrive 0.03 to 0.24 ns ahead of the register mean at ss
-# and 0.02 to 0.12 ns ahead at ff
-set skew_schedule {}
+# slack table at global route with the write ports of the tap memories turned to the
+# band (setup at ss, hold at ff, ns):
+#   u_tm0 write port   setup 1.75   hold 0.36   clk0 -0.16 ns from the mean at ss
+#   u_tm1 write port   setup 1.63   hold 0.39   clk0 -0.04 ns
+#   loop registers term_* into 1.61 and 1.68, out of 1.75 and 1.63 (the write-back)
+#   every other sram port 3.78 ns or more (read data of u_cb3), hold 0.25 or more
+# the write-back from term_* and tap_add through the clamped sum into din0 is the
+# only sram path under 3.7 ns. Moving term_* earlier would take from their own inputs,
+# which have no more slack, so the write clocks are made late instead. No read arc
+# binds, so no early branch is built.
+set skew_schedule {
+  {u_tm0.u_macro/clk0 0.30}
+  {u_tm1.u_macro/clk0 0.30}
+}
 
 set skew_buffer sky130_fd_sc_hd__clkbuf_2
 
@@ -21,20 +26,36 @@ proc scheduled_registers {} {
   lmap entry $skew_schedule { lindex [split [lindex $entry 0] /] 0 }
 }
 
-# late offsets are built from leaf delay, clock buffers ahead of the pin; an early one
-# needs a branch tapped higher in the tree, which this flow does not build
+# late offsets are built from leaf delay, clock buffers ahead of the pin, one at a time
+# while the next one, judged by the step of the last, brings the worse of the two
+# corners nearer the scheduled value. An early one needs a branch tapped higher in the
+# tree, which no entry asks for.
 proc apply_skew_schedule {} {
   global skew_schedule skew_buffer
   foreach entry $skew_schedule {
     lassign $entry name offset
-    if {$offset < 0} { error "skew schedule: $name asks $offset ns, and early offsets are not built" }
+    if {$offset < 0} { error "skew schedule: $name asks $offset ns, and no early branch is built" }
     set pin [get_pins -quiet $name]
     if {![llength $pin]} { set pin [get_pins $name/CLK] }
-    set target [expr {[mean [clock_arrivals clk_core func_ss]] + $offset}]
-    while {[clock_arrival $pin func_ss clk_core] < $target - 0.05} {
-      insert_buffer -load_pins $pin -buffer_cell $skew_buffer -buffer_name skew -net_name skew
+    set count 0
+    set step {0.15 0.05}
+    set previous {}
+    while 1 {
+      set achieved {}
+      foreach scene {func_ss func_ff} {
+        set mean [mean [clock_arrivals clk_core $scene [scheduled_registers]]]
+        lappend achieved [expr {[clock_arrival $pin $scene clk_core] - $mean}]
+      }
+      if {[llength $previous]} { set step [lmap now $achieved before $previous {expr {$now - $before}}] }
+      set error [tcl::mathfunc::max {*}[lmap value $achieved {expr {abs($value - $offset)}}]]
+      set next [tcl::mathfunc::max {*}[lmap value $achieved delta $step {expr {abs($value + $delta - $offset)}}]]
+      if {$next >= $error || $count >= 12} break
+      set_dont_touch [insert_buffer -load_pins $pin -buffer_cell $skew_buffer -buffer_name skew -net_name skew]
       estimate_parasitics -placement
+      set previous $achieved
+      incr count
     }
-    puts [format "skew schedule: %s at %.3f ns, %.3f asked" $name [clock_arrival $pin func_ss clk_core] $target]
+    puts [format "skew schedule: %s %+.3f ns at ss and %+.3f at ff with %d buffers, %+.3f scheduled" \
+      $name {*}$achieved $count $offset]
   }
 }
