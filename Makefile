@@ -183,6 +183,10 @@ runs/routed.png: $(B)/final.odb flow/image_routed.tcl
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
+include scripts/views.mk
+include scripts/handoff.mk
+# a release run adds --release: SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?= --record
 signoff: $(B)/final.gds
-	@status=0; signoff run signoff/ceq.toml -j $(THREADS) --record || status=1; \
+	@status=0; signoff run signoff/ceq.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
