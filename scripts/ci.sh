@@ -27,6 +27,7 @@ step() {
 step model python3 -m pytest model -q
 step function signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make ci-flow
+step own-check-tests make own-check-tests handoff-report-test
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

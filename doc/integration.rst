@@ -1,0 +1,291 @@
+Carluke-CEQ integration
+=======================
+
+Carluke-CEQ is placed in the handset modem between the receive front end and
+the HARQ combiner. Samples from the front end enter on the west edge on
+clk_smp, the modem controller sends commands on the north edge, and soft
+symbols and status replies leave for the HARQ combiner on the east edge, both
+on clk_core. The block is one hard macro in sky130hd with a die of 2,270.56 x
+1,626.56 um, a core of 2,246.64 x 1,604.80 um inside a 12 um margin, and seven
+256x32 SRAMs. Its signals are routed on met1 to met4, and its supply grid has
+met1 rails, met4 stripes and met5 straps. Every layer from met1 to met5 carries
+metal fill inside the outline, so no top-level wire crosses the block.
+
+The ports, commands and registers are specified in "Carluke-CEQ interface",
+and the function, clocking and floorplan in "Carluke-CEQ specification". The
+figures that change with each layout run are in the section "Layout figures".
+
+Pins
+----
+
+Pins sit on three edges in the regions that the floorplan reserves for them.
+The middle band is the channel between the south and the north row of SRAMs.
+Each group is placed together, and its exact span is given in the layout
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 28 6 36
+
+   * - edge
+     - region
+     - pins
+     - layer
+     - budget in ``func``
+   * - west
+     - upper half of the middle band
+     - ``clk_smp``, ``rst_smp_n``, ``smp_frame``, ``smp_valid``, ``smp_i[7:0]``, ``smp_q[7:0]``
+     - met3
+     - ``smp_*`` inputs 58.6 ns after clk_smp (45% of its period)
+   * - west
+     - lower half of the middle band
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - met3
+     - ``scan_en`` and ``scan_mode`` held at 0, ``scan_in`` and ``scan_out`` 10 ns
+   * - north
+     - the 80 um gap between u_tm0 and u_tm1
+     - ``clk_core``, ``rst_core_n``
+     - met2
+     - clock and asynchronous reset
+   * - north
+     - north-east corner, east of the north row
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[15:0]``
+     - met2
+     - inputs and output 6.5 ns (50% of clk_core)
+   * - east
+     - middle band
+     - ``sym_valid``, ``sym_ready``, ``sym_code[3:0]``, ``sym_i[7:0]``, ``sym_q[7:0]``
+     - met3
+     - outputs and input 8.46 ns (65% of clk_core)
+
+A budget is the time that the top may use, counted from the rising clock edge
+as it arrives at the block's balanced flops (the mean arrival in the layout
+figures). An input must settle within its budget after that edge, and an
+output must reach its capturing register within its budget before the next
+edge. Every minimum delay is 0, so an input must not change before that edge
+at the block's flops. The block was timed with a sky130_fd_sc_hd__buf_2
+driving each input and 10 fF on each output, and a weaker driver or a larger
+load needs a buffer at the pin. Every output is driven straight from a
+register, and ``sym_ready`` and ``cmd_valid`` feed only registers.
+
+In ``shift`` every timed port has 10 ns of the tester's 40 ns clock, in and
+out. The reset pins have no budget against a clock. The block bounds only its
+own path from each pin to the reset synchronizers, to 13.02 ns in ``func``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - source
+   * - ``clk_core``
+     - 13.02 ns (76.8 MHz)
+     - 40 ns (25 MHz)
+     - modem clock, and the tester's clock in ``shift``
+   * - ``clk_smp``
+     - 130.2 ns (7.68 MHz), asynchronous to clk_core
+     - 40 ns (25 MHz)
+     - front-end clock, and the tester's clock in ``shift``
+
+The block's constraints carry 0.39 ns of setup and 0.05 ns of hold
+uncertainty on each clock, and the clock jitter delivered by the top must fit
+within them. The block is constrained and signed off in two modes, ``func``
+(``scan_en`` and ``scan_mode`` at 0) and ``shift`` (both at 1).
+
+The insertion delay of clk_core from its pin to the balanced flops must stay
+at or below 3.5 ns, with at most 0.6 ns of skew, so that the block matches the
+modem's other blocks. The top balances its own tree against the mean arrival
+at ss and ff given in the layout figures. The clk_smp tree is brought level
+with clk_core by a chain of clock buffers at its root, because in ``shift``
+both pins carry the tester's clock and the sample FIFO's clk_smp registers
+launch into clk_core registers. The top must therefore deliver the shift clock
+to both pins with the same arrival. Any skew between them comes straight off
+the hold margin of those paths.
+
+Offsets of single clock pins from the balanced tree are written in a skew
+schedule, each with its reason. The scheduled values and those achieved at ss
+and ff are listed in the layout figures. Port budgets are taken from the mean
+of the balanced flops, so an offset moves a port only where it is put on a
+port register. The sign-off holds every port register within 0.5 ns of that
+mean, and the largest distance is given in the layout figures.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously, and released through
+two-stage synchronizers in their own domain. Either may come from any source
+at the top. The complete rules are in "Carluke-CEQ interface", section
+"Resets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone, it
+   * - ``rst_core_n``
+     - clears every clk_core register with the configuration and both sides of the FIFO's pointers, holds ``cmd_ready`` and ``sym_valid`` low, and drops samples. The command port accepts a word from the third rising edge of clk_core after release, and the configuration must then be sent again.
+   * - ``rst_smp_n``
+     - clears the FIFO's write side at once, and through clk_core its read side, and restarts the datapath. The configuration, the counters and the symbols already queued are kept, and samples are dropped until the core has cleared the read side.
+
+After either reset is released, the block waits for the next frame marker and
+acquires again. A reset pulse shorter than one clk_smp period still clears
+both sides.
+
+Configuration
+-------------
+
+Once ``cmd_ready`` is high after the core reset, the modem controller sends the
+configuration as three packets in the order below. The packet formats are in
+"Carluke-CEQ interface", section "Commands".
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - packet
+     - header
+     - payload
+     - takes effect
+   * - 1
+     - mode thresholds
+     - 0x3500
+     - 5 words: ``finger_shift``, ``mu``, ``rake_shift``, ``eq_shift``, ``spread_on``, ``spread_off``, ``geom_on``, ``geom_off``, ``conv_thr``, ``restart_thr``
+     - at the next decision point or the filter's next slot boundary, by field
+   * - 2
+     - code set
+     - 0x2F00
+     - 15 words, one per code index: enable in bit 15, OVSF code in bits 3:0
+     - at the filter's next slot boundary
+   * - 3
+     - scrambling code
+     - 0x1100
+     - 1 word: code number in bits 12:0
+     - at the first frame marker after up to 8,192 cycles of preparation, which restarts acquisition
+
+The scrambling code goes last. It restarts acquisition at the frame marker
+after it, and by then the thresholds and the code set are held for the first
+decision and the filter's first slot. A forced mode (type 4) is sent only
+when automatic mode is not wanted. The status registers 0, 6 and 7 read back
+the active code, the enabled codes and the mode settings, and register 1 shows
+acquisition, convergence and the mode of the filter's slot.
+
+``conv_thr`` must be programmed for the cell before the equalizer mode is of
+use. The slot error settles near a level set by the pilot's share of the
+power, and with the reset value of ``conv_thr`` the update never stops (see
+"Run 2: equalizer step size and rounding"). The value to program is given
+with ``conv_thr`` in "Carluke-CEQ interface", section "Commands".
+``conv_thr`` must not exceed ``restart_thr``, because no outcome is defined
+for a slot error that is below the first and above the second.
+
+Supply
+------
+
+The supply pins are met5 straps that run across the whole die, VDD and VSS in
+turn, one of each every 27.2 um. Each strap is a pin at both its ends, on the
+west and the east edge. The straps join the met4 stripes, which feed the met1
+rails, and they cross the SRAMs to reach their met4 supply pins. The top must
+connect both ends of every strap, because the IR-drop analysis fed the block
+there and nowhere else. The strap positions are given in the layout figures.
+
+Static IR drop is limited to 3% on each rail, and the drops of the block and
+of the top add. The top's grid must therefore keep its own drop, up to the
+ends of the straps, within the share that the block leaves, which is given per
+rail in the layout figures. The block's drop was computed with the power of
+the SRAMs' typical view plus 5 mW for each SRAM, which the limits add, so it
+is an estimate.
+
+Power
+-----
+
+Power is computed at tt in ``func`` on the bench's ``workload`` run, with the
+activity of a simulation without cell delays, so glitch power is left out.
+The SRAM share is the same estimate as above. The figures are in the layout
+figures.
+
+SRAM timing
+-----------
+
+The SRAMs have a typical timing view only (tt, 1.8 V, 25 C). Every path into
+or out of them at ss and ff is therefore an estimate, with the SRAM arcs
+derated by 10% in place of the 5% of the other cells. This covers the writes
+into the tap memories, which hold the worst setup path of the block, the read
+data after the falling edge with its 6.51 ns budget, and the pulse width and
+period checks at the SRAM clock pins. The address and mask pins carry a 40 ps
+input slew limit that no sky130hd driver meets at ss. Each of the 140 pins has
+a buf_8 just outside the halo and is held to the 1 ns design limit instead.
+
+A register captures every read at ``dout1`` and every output is driven from a
+register, so the estimate bears on paths inside the block and not on the port
+budgets.
+
+Hand-off views
+--------------
+
+``make views`` builds the views below from the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - form
+     - use
+   * - GDS
+     - merged with the kit's standard-cell and SRAM layouts
+     - tape-out
+   * - LEF
+     - abstract with the signal pins and the met5 supply straps
+     - placement and routing at the top
+   * - Liberty
+     - ``func`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - top-level timing of the ports
+   * - netlist
+     - Verilog with supply pins and without them
+     - LVS and power-aware simulation, and timing
+   * - SPEF
+     - max RC for ss, nominal RC for tt, min RC for ff
+     - timing with the netlist
+   * - SDC
+     - ``func`` and ``shift``, one file for each corner
+     - timing with the netlist and SPEF
+
+The Liberty models hold the timing from the pins to the first registers and
+from the last registers to the pins. They leave out the register-to-register
+paths inside the block, and with them every SRAM path and its estimate, which
+the block's own sign-off closed. They model ``func`` only, so the timing of
+``shift`` at the top, or a flat check, needs the netlist, the SPEF and the
+SDC.
+
+Open items
+----------
+
+The sign-off passes, and the points below lie outside what it and the
+project's own checks prove.
+
+- The SRAM timing rests on a typical view only, and the 140 address and mask
+  pins exceed the SRAM's 40 ps slew limit (section "SRAM timing").
+- The SRAMs are black boxes to DRC and LVS, and their power is an estimate, so
+  the power and the IR drop are estimates too.
+- The release chain of ``cmd_ready`` is listed as a reset crossing with its
+  reason and is not proved, and ``shift`` is not searched for crossings.
+- Metal density is not checked and crosstalk is not judged.
+- The equivalence proof holds ``scan_en`` at 0 and leaves out ``scan_out``,
+  which the project's own scan shift simulation covers instead.
+- Scan capture (``scan_en`` at 0 with ``scan_mode`` at 1) has no constraints
+  of its own and is not timed.
+- Clock offsets are built late only, from clock buffers ahead of the pin. An
+  early offset would need a branch tapped higher in the tree, which the flow
+  does not build.
+- The convergence thresholds depend on the cell, and the reset values never
+  stop the equalizer update (section "Configuration").
+
+Layout figures
+--------------
+
+The figures below are generated by ``make handoff-report`` from the layout
+run that they name, and are not edited by hand.
+
+.. include:: handoff.rst
