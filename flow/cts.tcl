@@ -59,6 +59,8 @@ foreach inst [sram_instances] {
   }
 }
 set_dont_touch $drivers
+# hold repair would otherwise put its delay cells between a driver and its pin
+set_dont_touch [get_nets sram_drive*]
 puts "sram pins: [llength $drivers] drivers at the halo edge"
 detailed_placement
 
