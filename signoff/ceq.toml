@@ -42,7 +42,7 @@ reason = "FIFO words are read only where the synchronized write pointer shows th
 # these pins are held to the 1 ns design limit of the constraints
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the typical view's 0.04 ns input slew limit lies below what any sky130hd driver reaches at ss; each pin has a buf_8 just outside the halo, which gives it at most 0.082 ns at ss (design review R11)"
+reason = "the typical view's 0.04 ns input slew limit lies below what any sky130hd driver reaches at ss; each pin has a buf_8 just outside the halo, with nothing between it and the pin, which gave it at most 0.081 ns at ss in run 8 (design review R11)"
 
 [[allow]]
 what = "latch"
