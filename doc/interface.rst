@@ -197,6 +197,17 @@ when it has been received whole, from shadow registers, at the moment the
 table gives. The reset values are scrambling code 0, code index c on OVSF code
 c+1 with every index enabled, automatic mode, and the thresholds above.
 
+The reset value of ``conv_thr`` never stops the update, because the slot error
+S of a converged equalizer stays far above 256. The controller must therefore
+program ``conv_thr``, and ``restart_thr`` above it, before equalizer mode is
+useful. A zero output gives S = 640, and a converged equalizer settles a little
+above 640 times the share of the power outside the pilot. With a 10% pilot and
+``mu`` = 8, the reference model settles between S = 577 and 610 on the
+testbench channels, so ``conv_thr`` = 620 is the value to program, with
+``restart_thr`` left at 1024. A smaller ``mu`` settles higher, up to 626 at
+``mu`` = 4. A stopped equalizer stays near or below 640 even when the channel
+changes, so only a change of input level passes ``restart_thr``.
+
 Faulty packets are dropped whole and counted in status register 5:
 
 - unknown type (0 or 6 to 15): the given number of payload words is skipped;

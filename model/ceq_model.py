@@ -850,8 +850,8 @@ def expected_lines(symbols, replies):
     lines = []
     for line, segment, _, code, out_i, out_q in symbols:
         lines.append((line << 32) | (segment << 28) | (code << 20) | ((out_i & 0xFF) << 8) | (out_q & 0xFF))
-    for index, segment, value, _ in replies:
-        lines.append((index << 32) | (segment << 28) | (1 << 24) | (15 << 20) | value)
+    for index, segment, value, register in replies:
+        lines.append((index << 32) | (segment << 28) | (1 << 24) | (15 << 20) | (register << 16) | value)
     return lines
 
 

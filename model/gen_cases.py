@@ -86,6 +86,11 @@ TWO_PATH = [(20, 1.0), (24, 0.6j)]
 DISPERSIVE = [(20, 1.0), (26, 0.5), (34, 0.35j), (44, -0.25)]
 DISPERSIVE_TURNED = [(20, 0.8 + 0.6j), (26, -0.5j), (34, 0.35), (44, 0.25j)]
 FAR_TWO_PATH = [(50, 1.0), (54, 0.6j)]
+# above the settled slot error of every testbench channel at mu = 8 (see --settle), and
+# below the 640 of a zero output
+CONV_THR = 620
+# the testbench releases the core reset at seven clk_core phases in turn
+RELEASE_PHASES = 7
 READY_LOW = 1 << 18
 SMP_RESET = 1 << 19
 SMP_PULSE = 1 << 20
@@ -185,15 +190,30 @@ def workload():
     case = Case("workload", 101)
     code = 3000
     case.scrambling(0, code)
-    case.thresholds(2)
+    case.thresholds(2, mu=8, conv_thr=CONV_THR)
     case.forced(3, 2)
     case.idle(1300)
-    segment = case.acquisition(41000, [(0, DISPERSIVE)], code=code)
+    # the sequence number s of the chip words wraps to 0 at chip 65,536, in slot 25
+    segment = case.acquisition(26 * cm.SLOT + 2100, [(0, DISPERSIVE)], code=code)
     # the marker that meets the prepared code restarts once while the writer waits
     case.status(case.slot_line(segment, 1, 2000), 5)
     case.status(case.slot_line(segment, 1, 2000), 0)
     case.forced(case.slot_line(segment, 3, 1500), 0)
     case.status(case.slot_line(segment, 10, 2000), 1)
+
+    # update stopped by conv_thr
+    for slot in (3, 4, 7):
+        case.status(case.slot_line(segment, slot, 1900), 1)
+        case.status(case.slot_line(segment, slot, 1950), 4)
+
+    # one rake slot clears the converged state, so the update runs across the wrap
+    case.forced(case.slot_line(segment, 22, 1500), 1)
+    case.forced(case.slot_line(segment, 23, 1500), 2)
+    for slot in (24, 25, 26):
+        case.status(case.slot_line(segment, slot, 1900), 1)
+        case.status(case.slot_line(segment, slot, 1950), 4)
+    case.status(case.slot_line(segment, 26, 2000), 2)
+    case.status(case.slot_line(segment, 26, 2050), 3)
     return case
 
 
@@ -271,6 +291,15 @@ def resets():
     case.status(case.slot_line(third, 1, 1950), 3)
     case.status(case.slot_line(third, 1, 2000), 5)
     case.status(case.slot_line(third, 1, 2020), 7)
+
+    # one core reset for each release phase, each clearing a forced mode
+    for _ in range(RELEASE_PHASES - 1):
+        line = len(case.lines)
+        case.forced(line + 2, 1)
+        case.status(line + 4, 7)
+        case.idle(8)
+        case.idle(1, CORE_RESET)
+        case.idle(2)
 
     reset_line = len(case.lines)
     case.idle(1, CORE_RESET)
@@ -402,10 +431,35 @@ def commands():
 RUNS = [workload, switch, forced, equalizer, resets, gaps, fullscale, backpressure, commands]
 
 
+# slot error S of a forced equalizer whose update never stops, over slots 5 to 19
+def settle(mu, seeds=(201, 202, 203)):
+    channels = {"single": SINGLE, "two path": TWO_PATH, "dispersive": DISPERSIVE, "turned": DISPERSIVE_TURNED,
+                "far two path": FAR_TWO_PATH}
+    every = []
+    for name, paths in channels.items():
+        errors = []
+        for seed in seeds:
+            case = Case(name, seed)
+            case.thresholds(0, mu=mu, conv_thr=0, restart_thr=0xFFFF)
+            case.forced(1, 2)
+            case.acquisition(20 * cm.SLOT + 400, [(0, paths)])
+            model = cm.Model()
+            model.run(case.lines, case.commands)
+            slots = model.results[0]["slots"]
+            errors += [min(slots[u]["slot_error"] >> 10, 0x7FFF) for u in range(5, 20)]
+        every += errors
+        print(f"{name:12s} mu {mu}: S {min(errors)} to {max(errors)}, mean {np.mean(errors):.1f}")
+    print(f"all channels  mu {mu}: S {min(every)} to {max(every)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the bench case files")
     parser.add_argument("runs", nargs="*", help="run names (default: all)")
+    parser.add_argument("--settle", type=int, metavar="MU", help="print the settled slot error of each channel instead")
     args = parser.parse_args()
+    if args.settle is not None:
+        settle(args.settle)
+        return
     total = 0
     for build in RUNS:
         if args.runs and build.__name__ not in args.runs and build().name not in args.runs:
@@ -418,12 +472,14 @@ def main():
         modes = []
         for result in model.results:
             modes.append("".join("ER"[info["mode"] == cm.RAKE] for info in result["slots"].values()))
+        stopped = sum(info["mode"] == cm.EQUALIZER and info["converged"]
+                      for result in model.results for info in result["slots"].values())
         soft = np.array([symbol[4:6] for symbol in symbols]).ravel()
         saturated = np.mean(np.abs(soft) >= 127) if len(soft) else 0.0
         rms = np.sqrt(np.mean(soft.astype(float) ** 2)) if len(soft) else 0.0
         print(f"{case.name:12s} {chips:6d} chips {len(model.segments):2d} segments {len(symbols):6d} symbols "
               f"(rms {rms:5.1f}, {100 * saturated:4.1f}% saturated) {len(replies):3d} replies  "
-              f"modes {' '.join(modes)}  {time.time() - began:.1f} s")
+              f"modes {' '.join(modes)} ({stopped} stopped)  {time.time() - began:.1f} s")
     print(f"total {total} chips")
 
 

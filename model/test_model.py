@@ -66,9 +66,9 @@ def sign_errors(transmitter, symbols, first_chip=0):
     return errors / total
 
 
-def thresholds(mu=4, rake_shift=4, eq_shift=3):
+def thresholds(mu=4, rake_shift=4, eq_shift=3, conv_thr=256, restart_thr=1024):
     return [(0, 0x3500), (0, 0x3000 | (mu << 8) | (rake_shift << 4) | eq_shift), (0, 0x0804), (0, 0x0402),
-            (0, 256), (0, 1024)]
+            (0, conv_thr), (0, restart_thr)]
 
 
 def test_rake_single_path():
@@ -94,6 +94,32 @@ def test_equalizer_converges():
     rounded = cm.Options(round_update=True)
     _, _, symbols = single_acquisition(gc.DISPERSIVE, 6, thresholds(mu=8) + [(0, 0x4002)], 12, 25.0, rounded)
     assert sign_errors(transmitter, symbols, 4 * cm.SLOT) < 0.7 * sign_errors(transmitter, rake_symbols, 4 * cm.SLOT)
+
+
+# A zero output gives S = 640, and with a 10% pilot the best equalizer reaches 90% of that.
+# At the reset mu, S stays above the reset conv_thr, so the update only stops once conv_thr
+# is programmed.
+@pytest.mark.parametrize("paths", [gc.SINGLE, gc.TWO_PATH, gc.DISPERSIVE, gc.DISPERSIVE_TURNED, gc.FAR_TWO_PATH])
+def test_conv_thr_stops_update(paths):
+    forced_equalizer = thresholds(mu=8, conv_thr=gc.CONV_THR) + [(0, 0x4002)]
+    _, model, _ = single_acquisition(paths, 8, forced_equalizer, 13, snr_db=20.0)
+    slots = model.results[0]["slots"]
+    assert all(slots[u]["latched"] > 256 for u in range(3, 8))
+    assert all(slots[u]["converged"] for u in (6, 7))
+    assert all(576 <= slots[u]["latched"] < gc.CONV_THR for u in (6, 7))
+
+
+# a stopped update shows at the ports only in the symbols and the slot error
+def test_stopped_update_changes_output():
+    running_commands = thresholds(mu=8) + [(0, 0x4002)]
+    stopped_commands = thresholds(mu=8, conv_thr=gc.CONV_THR) + [(0, 0x4002)]
+    _, running, running_symbols = single_acquisition(gc.DISPERSIVE, 6, running_commands, 14, snr_db=20.0)
+    _, stopped, stopped_symbols = single_acquisition(gc.DISPERSIVE, 6, stopped_commands, 14, snr_db=20.0)
+    assert not any(info["converged"] for info in running.results[0]["slots"].values())
+    assert stopped.results[0]["slots"][5]["converged"]
+    later = 5 * cm.SLOT
+    assert [s for s in running_symbols if s[2] >= later] != [s for s in stopped_symbols if s[2] >= later]
+    assert running.results[0]["slots"][5]["slot_error"] != stopped.results[0]["slots"][5]["slot_error"]
 
 
 def test_faulty_packets():

@@ -15,9 +15,12 @@ module ceq_tb;
   localparam int SYMBOLS_PER_SLOT = 160;
   localparam int DRAIN_LIMIT = 40000;
   localparam int QUIET_CYCLES = 1000;
-  // register 8 reads as 0; this request is offered after a core reset when no command word is
-  // due, so that the first accepting edge is always checked
-  localparam logic [15:0] SPARE_REQUEST = 16'h5008;
+  localparam int RESET_HOLD_EDGES = 4;
+  localparam int RELEASE_PHASES = 7;
+  // A request for register 7 is offered while clk_core is in reset, so that the first accepting
+  // edge is always checked. The reply must carry the reset values, whatever came before.
+  localparam logic [15:0] RESET_REQUEST = 16'h5007;
+  localparam logic [15:0] RESET_REPLY = 16'h3800;
 
   logic        clk_core;
   logic        clk_smp;
@@ -75,6 +78,8 @@ module ceq_tb;
   bit    want_cycles_per_chip;
   bit    want_latency;
   bit    want_mode_delta;
+  bit    want_stopped_update;
+  bit    want_every_phase;
 
   // case files
   logic [23:0] stimulus [STIMULUS_DEPTH];
@@ -102,7 +107,7 @@ module ceq_tb;
   bit stimulus_done;
   int current_line;
   bit hold_ready_low;
-  bit spare_request_due;
+  bit reset_request_due;
   int core_resets;
   int last_core_reset_line;
 
@@ -113,15 +118,16 @@ module ceq_tb;
   logic [19:0] held_word;
   bit ready_low_open;
   int ready_low_intervals;
-  int reset_offers;
-  int spare_requests;
+  int releases;
+  int words_since_release;
+  int reset_replies;
 
   // command driver
   bit offering;
-  bit offering_spare;
+  bit offering_reset_request;
   logic [15:0] offered_word;
   int command_next;
-  int spare_replies;
+  int reset_replies_due;
   int unsigned gap_state;
   int gap_left;
 
@@ -150,6 +156,8 @@ module ceq_tb;
   int replies_matched;
   int replies_skipped;
   int replies_seen;
+  int stopped_replies;
+  int running_replies;
 
   task automatic fail(input string message);
     if (!finished) begin
@@ -172,6 +180,8 @@ module ceq_tb;
     want_cycles_per_chip = 0;
     want_latency = 0;
     want_mode_delta = 0;
+    want_stopped_update = 0;
+    want_every_phase = 0;
     test_name = "";
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
@@ -185,6 +195,7 @@ module ceq_tb;
       "workload": begin
         want_cycles_per_chip = 1;
         want_latency = 1;
+        want_stopped_update = 1;
       end
       "switch": begin
         want_latency = 1;
@@ -203,7 +214,8 @@ module ceq_tb;
         case_folder = "eq";
         smp_phase_ns = smp_phase_ns + 2.5 * period_ns;
       end
-      "resets", "backpressure", "commands": ;
+      "resets": want_every_phase = 1;
+      "backpressure", "commands": ;
       "gaps", "fullscale": sym_gaps = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -363,6 +375,20 @@ module ceq_tb;
     while (smp_edges < count) @(posedge clk_smp);
   endtask
 
+  // Core resets are released this long after a clk_core rising edge, in turn. The last two
+  // fall 1 ps after one edge and 1 ps before the next.
+  function automatic real release_delay(input int index);
+    case (index % RELEASE_PHASES)
+      0: return 0.10 * period_ns;
+      1: return 0.25 * period_ns;
+      2: return 0.50 * period_ns;
+      3: return 0.75 * period_ns;
+      4: return 0.90 * period_ns;
+      5: return 0.001;
+      default: return period_ns - 0.001;
+    endcase
+  endfunction
+
   // one stimulus line per clk_smp cycle
   task automatic drive_stimulus();
     #1;
@@ -396,13 +422,17 @@ module ceq_tb;
       end
       if (word[21]) begin
         rst_core_n = 0;
-        spare_request_due = 1;
+        reset_request_due = 1;
         core_resets++;
         last_core_reset_line = line;
         fork
           begin
-            #(5.0 * period_ns);
+            int index = core_resets - 1;
+            real delay = release_delay(index);
+            repeat (RESET_HOLD_EDGES) @(posedge clk_core);
+            #(delay);
             rst_core_n = 1;
+            $display("core reset %0d released %0.3f ns after a clk_core rising edge", index + 1, delay);
           end
         join_none
       end
@@ -527,13 +557,19 @@ module ceq_tb;
     replies_seen++;
     reply_since_symbol = 1;
 
-    if (spare_replies > 0) begin
-      if (value != 16'h0000) begin
-        fail($sformatf("reply to the status request after the core reset: expected 0000, got %04h at cycle %0d",
-                       value, core_edges));
+    if (reset_replies_due > 0) begin
+      if (value != RESET_REPLY) begin
+        fail($sformatf("reply to the request after the core reset: expected %04h, got %04h at cycle %0d",
+                       RESET_REPLY, value, core_edges));
         return;
       end
-      spare_replies--;
+      if (words_since_release != 1) begin
+        fail($sformatf("%0d command words taken between the core reset release and the reply at cycle %0d",
+                       words_since_release, core_edges));
+        return;
+      end
+      reset_replies_due--;
+      reset_replies++;
       return;
     end
 
@@ -541,6 +577,11 @@ module ceq_tb;
     while (reply_next < reply_count) begin
       logic [63:0] entry = replies[reply_next];
       if (value == entry[15:0] && entry[23:20] == 4'd15) begin
+        // register 1 in an equalizer slot, by its converged bit
+        if (entry[19:16] == 4'd1 && value[0]) begin
+          if (value[1]) stopped_replies++;
+          else running_replies++;
+        end
         reply_next++;
         replies_matched++;
         return;
@@ -569,7 +610,7 @@ module ceq_tb;
   endfunction
 
   function automatic bit run_complete();
-    return !offering && command_next >= command_count && spare_replies == 0
+    return !offering && command_next >= command_count && reset_replies_due == 0
         && symbols_complete() && replies_complete();
   endfunction
 
@@ -581,8 +622,13 @@ module ceq_tb;
                      int'(commands[command_next][47:16]), commands[command_next][15:0]));
       return;
     end
-    if (spare_replies > 0) begin
+    if (reset_replies_due > 0) begin
       fail("no reply to the status request after the core reset");
+      return;
+    end
+    if (reset_replies != releases) begin
+      fail($sformatf("%0d core reset releases, but %0d replies to the request offered in reset", releases,
+                     reset_replies));
       return;
     end
     if (!symbols_complete()) begin
@@ -609,9 +655,19 @@ module ceq_tb;
     symbols_cut += symbol_start[symbol_segment + 1] - symbol_next;
     keep_code0_figure();
     $display("symbols: %0d matched, %0d cut by restarts", symbols_matched, symbols_cut);
-    $display("replies: %0d matched, %0d lost in core resets, %0d to spare requests", replies_matched,
-             replies_skipped, spare_requests);
-    $display("command words taken at the third edge after a core reset: %0d", reset_offers);
+    $display("replies: %0d matched, %0d lost in core resets, %0d to requests offered in reset", replies_matched,
+             replies_skipped, reset_replies);
+    $display("core reset releases: %0d, each with one word taken at the third edge", releases);
+    if (want_every_phase && core_resets < RELEASE_PHASES) begin
+      fail($sformatf("%0d core resets, too few to release at each of the %0d phases", core_resets, RELEASE_PHASES));
+      return;
+    end
+    $display("status register 1 in equalizer slots: update running in %0d replies, stopped in %0d",
+             running_replies, stopped_replies);
+    if (want_stopped_update && (running_replies == 0 || stopped_replies == 0)) begin
+      fail("status register 1 must show the equalizer update both running and stopped");
+      return;
+    end
 
     // figures
     latency_allowed = !sym_gaps && !any_hold_low;
@@ -647,6 +703,14 @@ module ceq_tb;
     end
   endtask
 
+  // the parser's own registers leave reset two clk_core edges after rst_core_n rises
+  logic [1:0] parser_release;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) parser_release <= 2'b00;
+    else parser_release <= {parser_release[0], 1'b1};
+  end
+
   // everything on the clk_core side, from values sampled at the edge
   logic        next_cmd_valid;
   logic [15:0] next_cmd_data;
@@ -660,12 +724,17 @@ module ceq_tb;
       if (core_edges > 1 && ($isunknown({cmd_ready, sym_valid}) || (sym_valid && $isunknown({sym_code, sym_i, sym_q}))))
         fail($sformatf("unknown value on cmd_ready, sym_valid or the symbol at cycle %0d", core_edges));
 
+      // words taken while the parser is in reset
+      if (cmd_valid && cmd_ready && parser_release[1] !== 1'b1)
+        fail($sformatf("command word %04h taken at cycle %0d while the parser is in reset", cmd_data, core_edges));
+
       // reset and synchronizer cycles
       if (!rst_core_n) begin
         if (core_edges > 1 && (cmd_ready !== 1'b0 || sym_valid !== 1'b0))
           fail($sformatf("cmd_ready %b sym_valid %b while rst_core_n is low, cycle %0d",
                          cmd_ready, sym_valid, core_edges));
         since_release = 0;
+        words_since_release = 0;
         holding = 0;
         if (ready_low_open) ready_low_intervals--;
         ready_low_open = 0;
@@ -677,11 +746,9 @@ module ceq_tb;
         if (since_release == 3) begin
           if (cmd_ready !== 1'b1)
             fail("cmd_ready is low at the third clk_core edge after rst_core_n rose");
-          if (core_resets > 0) begin
-            if (!cmd_valid)
-              fail("no command word was offered after the core reset");
-            reset_offers++;
-          end
+          if (!cmd_valid)
+            fail("no command word was offered after the core reset");
+          releases++;
         end
 
         // cmd_ready falls only while a reply waits
@@ -714,23 +781,23 @@ module ceq_tb;
 
       // command words
       if (cmd_valid && cmd_ready) begin
-        if (offering_spare) spare_replies++;
+        if (offering_reset_request) reset_replies_due++;
         else command_next++;
+        words_since_release++;
         offering = 0;
-        offering_spare = 0;
+        offering_reset_request = 0;
       end
       if (!offering && command_next < command_count && int'(commands[command_next][47:16]) <= current_line) begin
         offering = 1;
         offered_word = commands[command_next][15:0];
       end
-      if (spare_request_due && !rst_core_n) begin
+      if (reset_request_due && !rst_core_n) begin
         if (!offering) begin
           offering = 1;
-          offering_spare = 1;
-          offered_word = SPARE_REQUEST;
-          spare_requests++;
+          offering_reset_request = 1;
+          offered_word = RESET_REQUEST;
         end
-        spare_request_due = 0;
+        reset_request_due = 0;
       end
       next_cmd_valid = offering;
       next_cmd_data = offering ? offered_word : 16'h0000;
@@ -784,7 +851,7 @@ module ceq_tb;
     stimulus_done = 0;
     current_line = -1;
     hold_ready_low = 0;
-    spare_request_due = 0;
+    reset_request_due = 1;
     core_resets = 0;
     last_core_reset_line = -1;
     core_edges = 0;
@@ -794,13 +861,14 @@ module ceq_tb;
     held_word = '0;
     ready_low_open = 0;
     ready_low_intervals = 0;
-    reset_offers = 0;
-    spare_requests = 0;
+    releases = 0;
+    words_since_release = 0;
+    reset_replies = 0;
     offering = 0;
-    offering_spare = 0;
+    offering_reset_request = 0;
     offered_word = '0;
     command_next = 0;
-    spare_replies = 0;
+    reset_replies_due = 0;
     gap_left = 0;
     symbol_segment = 0;
     symbol_next = 0;
@@ -826,6 +894,8 @@ module ceq_tb;
     replies_matched = 0;
     replies_skipped = 0;
     replies_seen = 0;
+    stopped_replies = 0;
+    running_replies = 0;
     drain_cycles = 0;
     quiet_cycles = 0;
 

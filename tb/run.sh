@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out/logs"
 
 json() {
