@@ -288,9 +288,11 @@ Resets
    * - either, released
      - the block waits for the next frame marker and acquires again
 
-Both resets are released through two-stage synchronizers. The command port
-accepts a word from the third rising edge of clk_core after ``rst_core_n``
-rises. The sample port takes samples from the third rising edge of clk_smp
+Both resets are released through two-stage synchronizers. ``cmd_ready`` is
+a register of the command parser and leaves reset with it, so it rises at the
+third rising edge of clk_core after ``rst_core_n`` rises, and the command port
+accepts a word from the fourth. No word is taken while the parser is in
+reset. The sample port takes samples from the third rising edge of clk_smp
 after the later of the two resets rises, once the core has finished clearing
 the FIFO's read side (which always happens first). A reset pulse shorter than
 one clk_smp period still clears both sides.

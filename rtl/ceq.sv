@@ -394,7 +394,6 @@ module ceq #(
   ceq_command u_command (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
-    .rst_core_n         (rst_core_n),
     .cmd_data           (cmd_data),
     .cmd_valid          (cmd_valid),
     .acq_start          (acq_start),

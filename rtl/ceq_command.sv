@@ -1,7 +1,6 @@
 module ceq_command (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_core_n,
   input  logic [15:0] cmd_data,
   input  logic        cmd_valid,
   input  logic        acq_start,
@@ -320,18 +319,14 @@ module ceq_command (
   end
 
   // command handshake
-  // cmd_ready is released from the reset pin by its own two stages, one edge ahead of
-  // the synchronized core reset, so that the first word is taken at the third clk_core
-  // edge after the pin rises, which is the first edge at which the parser runs.
-  logic ready_armed;
-
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      ready_armed <= 1'b0;
+  // cmd_ready leaves reset with the parser's own registers, so a word can never be
+  // taken while the parser is still held; the first word is taken at the fourth
+  // clk_core edge after the pin rises.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cmd_ready <= 1'b0;
     end else begin
-      ready_armed <= 1'b1;
-      cmd_ready <= ready_armed && !(status_request || request_pending || (status_valid && !status_taken));
+      cmd_ready <= !(status_request || request_pending || (status_valid && !status_taken));
     end
   end
 

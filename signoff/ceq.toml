@@ -71,15 +71,6 @@ to = ["u_core_reset.*", "u_fifo.u_write_reset.*"]
 modes = ["func"]
 reason = "the core reset is released through u_core_reset, and holds the fifo's write side through u_fifo.u_write_reset"
 
-# cmd_ready is cleared by the pin and set again by its own two stages, one edge ahead
-# of the synchronized core reset, so that a word is taken from the third edge after release
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_command.ready_armed", "u_command.cmd_ready"]
-modes = ["func"]
-reason = "ready_armed and cmd_ready form the release chain of the command port: both clear at once with the pin, ready_armed rises at the first clk_core edge after release and cmd_ready at the second, while the parser's own registers leave reset through u_core_reset one edge later"
-
 # the block is fed at both ends of its met5 straps, which are its supply pins at the
 # west and east edges, and not along their length
 [power]
