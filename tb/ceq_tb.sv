@@ -17,6 +17,9 @@ module ceq_tb;
   localparam int QUIET_CYCLES = 1000;
   localparam int RESET_HOLD_EDGES = 4;
   localparam int RELEASE_PHASES = 7;
+  // cmd_ready rises at the third clk_core edge after rst_core_n. The bench samples values from
+  // before each edge and first sees it high at the fourth, where the first word is taken.
+  localparam int FIRST_WORD_EDGE = 4;
   // A request for register 7 is offered while clk_core is in reset, so that the first accepting
   // edge is always checked. The reply must carry the reset values, whatever came before.
   localparam logic [15:0] RESET_REQUEST = 16'h5007;
@@ -657,7 +660,7 @@ module ceq_tb;
     $display("symbols: %0d matched, %0d cut by restarts", symbols_matched, symbols_cut);
     $display("replies: %0d matched, %0d lost in core resets, %0d to requests offered in reset", replies_matched,
              replies_skipped, reset_replies);
-    $display("core reset releases: %0d, each with one word taken at the third edge", releases);
+    $display("core reset releases: %0d, each with one word taken at clk_core edge %0d", releases, FIRST_WORD_EDGE);
     if (want_every_phase && core_resets < RELEASE_PHASES) begin
       fail($sformatf("%0d core resets, too few to release at each of the %0d phases", core_resets, RELEASE_PHASES));
       return;
@@ -740,19 +743,19 @@ module ceq_tb;
         ready_low_open = 0;
       end else begin
         if (since_release < 1000) since_release++;
-        if (since_release <= 2 && (cmd_ready !== 1'b0 || sym_valid !== 1'b0))
+        if (since_release < FIRST_WORD_EDGE && (cmd_ready !== 1'b0 || sym_valid !== 1'b0))
           fail($sformatf("cmd_ready %b sym_valid %b at edge %0d after rst_core_n rose", cmd_ready, sym_valid,
                          since_release));
-        if (since_release == 3) begin
+        if (since_release == FIRST_WORD_EDGE) begin
           if (cmd_ready !== 1'b1)
-            fail("cmd_ready is low at the third clk_core edge after rst_core_n rose");
+            fail($sformatf("cmd_ready is low at edge %0d after rst_core_n rose", FIRST_WORD_EDGE));
           if (!cmd_valid)
             fail("no command word was offered after the core reset");
           releases++;
         end
 
         // cmd_ready falls only while a reply waits
-        if (since_release > 3) begin
+        if (since_release >= FIRST_WORD_EDGE) begin
           if (!cmd_ready && !ready_low_open) begin
             ready_low_open = 1;
             ready_low_intervals++;
