@@ -1,9 +1,9 @@
 Carluke-CEQ design review
 =========================
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it, and again later from the requirements and the
-plan alone. Each finding below was shown with a concrete failing case. The
+The plan was reviewed against the requirements before design work, and again
+later from the requirements and the plan alone. The signed-off layout of run 6
+was reviewed for closure. Each finding below was shown with a concrete failing case. The
 table gives the fix that the specification now carries and the testbench run
 or flow run that shows it holds. Bench runs are named by their plusargs
 (``+test=NAME``).
@@ -118,3 +118,47 @@ Second review
      - serious
      - Whole packets are held in shadow registers. The code set applies at the filter's next slot boundary, and the scrambling code at the next frame marker, which restarts acquisition.
      - ``commands``.
+
+Closure review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Every macro faced the band with its read port, so the write port of the tap memories faced the north edge and the delayed-LMS write-back ran round the macro, the worst path of the block (+0.84 ns at ss in the flow).
+     - serious
+     - Each macro faces the band with the port whose paths bind: the write port for u_tm0 and u_tm1, the read port for the others. The floorplan check follows the rule per macro.
+     - Run 7: the smallest SRAM margin at global routing rose from 1.47 to 1.63 ns. The floorplan check's bad case mirrors u_tm1.
+   * - C2
+     - The skew schedule was empty, so the scheduled offsets were never exercised, although the write-back launched behind a clock gate and was captured by an early macro clock.
+     - serious
+     - A slack table of every SRAM clock pin and of the delayed-LMS loop registers is reported at each stage. From it, clk0 of u_tm0 and u_tm1 is scheduled +0.30 ns late and built from leaf buffers. No read arc binds, so no early branch is built.
+     - Run 8: write-back margin 1.93 ns against 0.84 ns, offsets achieved within 0.20 ns at ss and ff by the own offsets check.
+   * - C3
+     - Each offset moves hold on its neighbours and on the scan chains at ff.
+     - moderate
+     - Hold is repaired after the schedule in both modes, and the nets from the SRAM pin drivers to their pins are kept free of hold cells. No register is scheduled, so no chain crosses an offset group.
+     - Run 8: hold +0.119 ns at sign-off, 59 hold buffers (0.07%), scan shift simulation through all eight chains of the routed netlist.
+   * - C4
+     - The release chain of ``cmd_ready`` was listed as a crossing by its reason and not shown. It was a second synchronizer of ``rst_core_n`` beside the parser's own, so a release that the two resolve on different edges lets ``cmd_ready`` rise while the parser is still in reset, and the first word is taken and lost.
+     - serious
+     - ``cmd_ready`` is a parser register and leaves reset with the parser, so the first word is taken at the fourth clk_core edge after release (RTL change at commit 16e3486, the only one since the freeze). The crossing needs no entry of its own.
+     - ``resets``: rst_core_n released at seven clk_core phases with a status request on the port from before release, and the bench's assertion that no word is taken while the parser is in reset; the crossing check on the routed netlist (run 9).
+   * - C5
+     - No run reached the wrap of the 16-bit word sequence after 65,536 chips.
+     - moderate
+     - None needed in the design. The workload runs 68,660 chips in one acquisition.
+     - ``workload``: the update runs across the wrap at chip 65,536 and the decision of slot 26, whose profile spans it, is read back and checked against the model. A copy of the writer without the wrap fails only this run.
+   * - C6
+     - The reset value of ``conv_thr`` (256) never stops the update on a converged channel, so the converged state and its clock gate were never reached on the bench channels.
+     - moderate
+     - The specification states that the controller must program ``conv_thr`` before equalizer mode is useful, with the value 620 from the reference model (settled slot error 577 to 610 at ``mu`` = 8 on the testbench channels, 640 for a zero output).
+     - ``workload``: programs 620; the update stops from slot 4, runs again after a forced rake slot, and register 1 shows both states; the model's own test checks all five channels.
+

@@ -127,7 +127,7 @@ at the top. The complete rules are in "Carluke-CEQ interface", section
    * - reset
      - alone, it
    * - ``rst_core_n``
-     - clears every clk_core register with the configuration and both sides of the FIFO's pointers, holds ``cmd_ready`` and ``sym_valid`` low, and drops samples. The command port accepts a word from the third rising edge of clk_core after release, and the configuration must then be sent again.
+     - clears every clk_core register with the configuration and both sides of the FIFO's pointers, holds ``cmd_ready`` and ``sym_valid`` low, and drops samples. ``cmd_ready`` leaves reset with the command parser, the port accepts a word from the fourth rising edge of clk_core after release, and the configuration must then be sent again.
    * - ``rst_smp_n``
      - clears the FIFO's write side at once, and through clk_core its read side, and restarts the datapath. The configuration, the counters and the symbols already queued are kept, and samples are dropped until the core has cleared the read side.
 
@@ -176,8 +176,9 @@ acquisition, convergence and the mode of the filter's slot.
 ``conv_thr`` must be programmed for the cell before the equalizer mode is of
 use. The slot error settles near a level set by the pilot's share of the
 power, and with the reset value of ``conv_thr`` the update never stops (see
-"Run 2: equalizer step size and rounding"). The value to program is given
-with ``conv_thr`` in "Carluke-CEQ interface", section "Commands".
+"Run 2: equalizer step size and rounding"). With a 10% pilot and ``mu`` = 8
+the value to program is 620, with ``restart_thr`` at 1024, as "Carluke-CEQ
+interface", section "Commands", derives.
 ``conv_thr`` must not exceed ``restart_thr``, because no outcome is defined
 for a slot error that is below the first and above the second.
 
@@ -269,18 +270,22 @@ project's own checks prove.
   pins exceed the SRAM's 40 ps slew limit (section "SRAM timing").
 - The SRAMs are black boxes to DRC and LVS, and their power is an estimate, so
   the power and the IR drop are estimates too.
-- The release chain of ``cmd_ready`` is listed as a reset crossing with its
-  reason and is not proved, and ``shift`` is not searched for crossings.
+- ``shift`` is not searched for crossings.
 - Metal density is not checked and crosstalk is not judged.
 - The equivalence proof holds ``scan_en`` at 0 and leaves out ``scan_out``,
   which the project's own scan shift simulation covers instead.
 - Scan capture (``scan_en`` at 0 with ``scan_mode`` at 1) has no constraints
   of its own and is not timed.
-- Clock offsets are built late only, from clock buffers ahead of the pin. An
-  early offset would need a branch tapped higher in the tree, which the flow
-  does not build.
+- Clock offsets are built late only, from clock buffers ahead of the pin. No
+  entry of the schedule asks for an early one, which would need a branch
+  tapped higher in the tree, and the flow does not build such a branch.
 - The convergence thresholds depend on the cell, and the reset values never
-  stop the equalizer update (section "Configuration").
+  stop the equalizer update (section "Configuration"). The value 620 comes
+  from the reference model on the testbench channels only.
+- In four-state simulation the testbench runs that start the equalizer show an
+  unknown symbol at its first chips. The cause was not traced. The sign-off's
+  gate-level runs from three random start states and from all ones pass, and
+  so does every two-state run of the testbench.
 
 Layout figures
 --------------

@@ -549,7 +549,9 @@ and the scan flops add 33,188 um2, which gives a core area of 3,604,966 um2,
 a core of 2,246.64 x 1,604.80 um, and with a 12 um margin around it a die of
 2,270.56 x 1,626.56 um (3,693,202 um2).
 The RTL was frozen at commit 3b7bec6, and the outline with it. A later change
-of the RTL needs a reason from a report, a review or a failing test.
+of the RTL needs a reason from a report, a review or a failing test. One has
+been made since, at commit 16e3486: ``cmd_ready`` leaves reset with the command
+parser (design review C4).
 
 Each macro turns the port whose paths bind towards the band. The SRAM has its
 read port (dout1, clk1) on the top edge and its write port (din0, clk0,
