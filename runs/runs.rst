@@ -49,7 +49,7 @@ otherwise. Area is standard cells, fill and taps aside.
      - 357,335 um2
      - 05_rebuild.rst
    * - 6
-     - this record's commit
+     - e95e08b
      - GDS and a whole sign-off run, SIGNOFF PASS
      - +0.96 ns
      - 0
