@@ -306,6 +306,9 @@ def schedule_reasons(path, schedule):
         index = found[0] - 1
         while index >= 0:
             text = lines[index].strip()
+            # the reason is the comment paragraph nearest the entry
+            if text == "#" and comments:
+                break
             if text.startswith("#"):
                 comments.insert(0, lines[index].strip()[1:].removeprefix(" ").rstrip())
             elif comments or not text:
