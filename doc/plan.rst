@@ -523,6 +523,51 @@ LANES = 4 comes nearer 38,000 and is kept. The planned size is corrected to
 about 28,000 cells, since nothing is added to reach an estimate. The flat
 synthesis that the flow uses gives 28,263 cells, of which 5,270 are registers.
 
+Size as built
+~~~~~~~~~~~~~
+
+The layout adds the clock trees, repair and hold buffers, the scan enable
+tree, the SRAM pin drivers and antenna diodes to the synthesized cells. The
+table counts the instances of the signed-off layout of run 9, which the
+release run 10 rebuilt exactly, by kind, from the hand-off report, beside the
+27,961 cells of its synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - instances
+   * - logic, clock gates and tie cells from synthesis
+     - 22,115
+   * - registers and the lockup latch
+     - 5,219
+   * - logic remapped by timing repair
+     - 981
+   * - repair and ECO buffers
+     - 3,011
+   * - clock tree buffers and inverters, skew buffers included
+     - 576
+   * - hold buffers
+     - 103
+   * - scan enable tree
+     - 124
+   * - SRAM pin drivers
+     - 140
+   * - antenna diodes, repeaters and load gates
+     - 395
+   * - total without taps, fill and SRAMs
+     - 32,664
+   * - taps
+     - 26,487
+   * - fill and decap
+     - 229,246
+   * - SRAMs
+     - 7
+
+The 32,664 placed cells are 17% more than synthesis gave, and lie below the
+38,000 of the requirements' estimate because the planned size was corrected to
+what the function needs.
+
 Floorplan and power
 -------------------
 

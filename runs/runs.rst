@@ -58,6 +58,46 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 358,215 um2
      - 06_signoff_pass.rst
+   * - 7
+     - 57bc4b8
+     - global route, orientation trial
+     - +0.93 ns (smallest SRAM margin 1.63 ns)
+     - 0
+     - +0.13 ns
+     - 0
+     - not routed
+     - not recorded
+     - 07_macro_orientation.rst
+   * - 8
+     - e279b29
+     - GDS, sign-off timing checks
+     - +0.86 ns (smallest SRAM margin 1.93 ns)
+     - 0
+     - +0.119 ns
+     - 0
+     - 0 router violations; the DRC deck not run
+     - 352,751 um2
+     - 08_skew_schedule.rst
+   * - 9
+     - 168cea2
+     - GDS and a whole sign-off run, SIGNOFF PASS
+     - +0.92 ns (smallest SRAM margin 1.49 ns)
+     - 0
+     - +0.104 ns
+     - 0
+     - 0
+     - 355,064 um2
+     - 09_signoff.rst
+   * - 10
+     - 168cea2, clean clone
+     - release run: GDS, views, ``signoff run --release``, SIGNOFF PASS
+     - +0.92 ns (the layout of run 9, byte for byte)
+     - 0
+     - +0.104 ns
+     - 0
+     - 0
+     - 355,064 um2
+     - 10_release.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
