@@ -2,6 +2,11 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr -exit
 EQUIVALENCE := eqcheck
 
+# routed repair and the wiring check, which the flow calls by step
+LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+FLOW_ENV += LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+FLOW_COMMON += tools/layout_hooks.tcl
+
 define run_synthesis
 	@echo "synthesis: $(TOP)"
 	@BUILD_DIR=$(B) THREADS=$(THREADS) DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) \

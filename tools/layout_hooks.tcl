@@ -1,0 +1,31 @@
+# steps of the layout flow that only laypnr has a command for; the flow calls them
+# by the step's name
+
+# clock trees with a bound on skew, which the builder would otherwise spend on timing
+proc clock_trees {max_skew} {
+  clock_tree_synthesis -max_skew $max_skew
+}
+
+# repair on the routed database, with extraction and incremental routing each round;
+# a round that gains nothing is taken back
+proc routed_repair {side margin} {
+  global signal_layers rc_rules
+  lassign [split $signal_layers -] bottom_layer top_layer
+  set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+  set extract_args [list -ext_model_file [format $rc_rules max]]
+  switch $side {
+    setup { repair_routed_timing -skip_hold -setup_margin $margin -extract_args $extract_args -route_args $route_args }
+    hold { repair_routed_timing -hold_margin $margin -extract_args $extract_args -route_args $route_args }
+    default { error "routed_repair: no side $side" }
+  }
+}
+
+# opens, shorts and dangling wires in the routed database
+proc wiring_check {} {
+  check_wiring
+}
+
+# design rule check of the routed database, written to a report
+proc routing_check {report} {
+  detailed_route -check_only -output_drc $report
+}
