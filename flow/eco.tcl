@@ -10,21 +10,17 @@ report_slack
 lift_case_analysis
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# misses left on the extracted wires are repaired and routed again, rounds that gain
-# nothing are taken back; hold is repaired once the case analysis stands again
-lassign [split $signal_layers -] bottom_layer top_layer
-set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
-set extract_args [list -ext_model_file [format $rc_rules max]]
+# misses left on the extracted wires, then hold once the case analysis stands again
 set cells_before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
-repair_routed_timing -skip_hold -setup_margin 0 -extract_args $extract_args -route_args $route_args
+routed_repair setup 0
 reread_constraints
 extract_scenes 8_eco.setup
 if {[worst_slack min] < 0} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
+  routed_repair hold $hold_margin
 }
 report_added_cells "eco" $cells_before
 check_antennas
-check_wiring
+wiring_check
 
 # the router puts its antenna cells in without padding, which only the tie cells need
 set_placement_padding -global -left 0 -right 0

@@ -11,8 +11,8 @@ check_placement
 
 # checks of the final layout
 check_antennas
-check_wiring
-detailed_route -check_only -output_drc $build_dir/final.drc.rpt
+wiring_check
+routing_check $build_dir/final.drc.rpt
 
 extract_scenes final
 report_clock_figures {clk_core clk_smp} [scheduled_registers]

@@ -51,7 +51,7 @@ if {$::env(ROUTE_PART) eq "global"} {
   lassign [split $signal_layers -] bottom_layer top_layer
   detailed_route -output_drc $build_dir/7_route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   check_antennas
-  check_wiring
+  wiring_check
 
   save_stage 7_route
 }

@@ -1,4 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
+# steps that need a command of the router's own
+source $::env(LAYOUT_HOOKS)
 
 set build_dir $::env(BUILD_DIR)
 set top $::env(DESIGN_TOP)
