@@ -22,6 +22,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SDC_FUNC := $(abspath constraints/func.sdc)
 SDC_SHIFT := $(abspath constraints/shift.sdc)
+SDC_CAPTURE := $(abspath constraints/capture.sdc)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/func.sdc $(SRAM_LIB)
 FLOW_ENV := FLOW_DIR=$(abspath flow) BUILD_DIR=$(B) DESIGN_TOP=$(TOP) SRAM_LIB=$(SRAM_LIB) SDC_FUNC=$(SDC_FUNC) \
@@ -121,8 +122,8 @@ check-tests:
 SRAM_LEF_RUN := $(B)/lib/$(SRAM).lef
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
-FLOW_ENV += SRAM_LEF=$(SRAM_LEF_RUN) SDC_SHIFT=$(SDC_SHIFT)
-LATE_COMMON := flow/scenes.tcl constraints/shift.sdc $(SRAM_LEF_RUN)
+FLOW_ENV += SRAM_LEF=$(SRAM_LEF_RUN) SDC_SHIFT=$(SDC_SHIFT) SDC_CAPTURE=$(SDC_CAPTURE)
+LATE_COMMON := flow/scenes.tcl constraints/shift.sdc constraints/capture.sdc $(SRAM_LEF_RUN)
 
 .PHONY: cts route-global route eco finish gds routed-image signoff
 cts: $(B)/6_cts.odb

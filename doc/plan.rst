@@ -402,9 +402,41 @@ filter lanes while no chip is in any MAC or error stage, and the searcher
 while it has no block to process.
 
 Scan is full, with eight chains stitched by placement. ``scan_mode`` bypasses
-the reset synchronizers. In ``func`` both ``scan_en`` and ``scan_mode`` are 0,
-in ``shift`` both are 1, and the tester's 25 MHz clock drives both clock
-pins.
+the reset synchronizers. The block is constrained and signed off in three
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clocks
+     - ``rst_core_n``, ``rst_smp_n``
+   * - ``func``
+     - 0
+     - 0
+     - clk_core 13.02 ns and clk_smp 130.2 ns, asynchronous
+     - asserted and released at any time
+   * - ``shift``
+     - 1
+     - 1
+     - the tester's 25 MHz clock on both pins
+     - held high
+   * - ``capture``
+     - 0
+     - 1
+     - the tester's 25 MHz clock on both pins
+     - held high
+
+In capture the tester pulses clk_core and clk_smp together from one source,
+with the same arrival at both pins, for each capture edge. Every register then
+captures through its functional path, the FIFO's pointers and words included,
+so these paths are timed in ``capture`` as single-cycle paths between the two
+trees. The clock gates run on their functional enables. Both resets must stay
+high through shift and capture, because with ``scan_mode`` set they reach every
+register clear directly and a low level would clear the chains. ``scan_en`` is
+changed only while both clocks are low.
 
 Clock tree and scheduled offsets
 --------------------------------
@@ -462,7 +494,7 @@ Timing budgets
      - 13.02 - 6.5 - 0.39 = 6.13 ns
    * - ``smp_*``
      - 130.2 - 58.6 = 71.6 ns into the FIFO's write registers
-   * - scan shift
+   * - scan shift and capture
      - 40 ns, ports 10 ns
 
 Multipliers are split into a partial-product stage and a final-adder stage.

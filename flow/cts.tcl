@@ -10,10 +10,10 @@ estimate_parasitics -placement
 clock_trees $clock_max_skew
 
 # clk_smp tree level with clk_core
-# in shift both clock pins carry the tester clock and the fifo's clk_smp words reach
-# clk_core registers, so a chain of clock buffers at the clk_smp root brings that tree
-# level with clk_core; the bare tree, 1.7 ns earlier at ss, took 2.8 ns of delay cells
-# on those paths from hold repair, out of func setup
+# in shift and capture both clock pins carry the tester clock and the fifo's clk_smp
+# words reach clk_core registers, so a chain of clock buffers at the clk_smp root
+# brings that tree level with clk_core; the bare tree, 1.7 ns earlier at ss, took
+# 2.8 ns of delay cells on those paths from hold repair, out of func setup
 set core_mean [mean [clock_arrivals clk_core func_ss]]
 set smp_port [get_ports clk_smp]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -2,14 +2,18 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/skew_schedule.tcl
 read_liberty $fast_lib
 
-# func and shift, each at the slow and the fast corner; the sram has a typical view
-# alone, which stands in at both
+# func, shift and capture, each at the slow and the fast corner; the sram has a typical
+# view alone, which stands in at both
+set modes {func shift capture}
+set scenes {func_ss func_ff shift_ss shift_ff capture_ss capture_ff}
+
 proc read_scenes {} {
-  global slow_lib fast_lib
+  global slow_lib fast_lib modes
   set_mode func
   read_constraints
   read_sdc -mode shift $::env(SDC_SHIFT)
-  foreach mode {func shift} {
+  read_sdc -mode capture $::env(SDC_CAPTURE)
+  foreach mode $modes {
     define_scene ${mode}_ss -mode $mode -liberty [list $slow_lib $::env(SRAM_LIB)]
     define_scene ${mode}_ff -mode $mode -liberty [list $fast_lib $::env(SRAM_LIB)]
   }
@@ -19,6 +23,7 @@ proc read_scenes {} {
 proc reread_constraints {} {
   read_sdc -mode func $::env(SDC_FUNC)
   read_sdc -mode shift $::env(SDC_SHIFT)
+  read_sdc -mode capture $::env(SDC_CAPTURE)
 }
 
 # case analysis holds scan_en and scan_mode still, so repair finds no slew on their nets
@@ -26,7 +31,8 @@ proc reread_constraints {} {
 # design and setup repair therefore run with the case lifted, and reread_constraints
 # sets it again before hold repair
 proc lift_case_analysis {} {
-  foreach mode {func shift} {
+  global modes
+  foreach mode $modes {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en scan_mode}]
   }
@@ -41,7 +47,7 @@ proc extract_scenes {stage} {
     set spef $build_dir/$stage.$rc.spef
     extract_parasitics -ext_model_file [format $rc_rules $rc]
     write_spef $spef
-    foreach mode {func shift} { read_spef -corner ${mode}_$corner $spef }
+    foreach mode $::modes { read_spef -corner ${mode}_$corner $spef }
   }
 }
 
@@ -57,7 +63,7 @@ proc path_slack {args} {
 
 proc worst_slack {side} {
   set worst ""
-  foreach scene {func_ss func_ff shift_ss shift_ff} {
+  foreach scene $::scenes {
     set slack [path_slack -path_delay $side -scenes $scene -digits 4]
     if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
   }
@@ -69,7 +75,7 @@ proc worst_slack {side} {
 # cell at their pin, since their hold in shift is real
 proc pad_hold_ends {margin cell} {
   set pins {}
-  foreach scene {func_ss func_ff shift_ss shift_ff} {
+  foreach scene $::scenes {
     with_output_to_variable text {
       report_checks -path_delay min -scenes $scene -slack_max $margin -group_path_count 1000 -format end
     }
@@ -122,7 +128,7 @@ proc report_clock_figures {clocks {skip {}}} {
 }
 
 proc report_slack {} {
-  foreach scene {func_ss func_ff shift_ss shift_ff} {
+  foreach scene $::scenes {
     puts [format "slack %s: setup %s, hold %s" $scene \
       [path_slack -path_delay max -scenes $scene] [path_slack -path_delay min -scenes $scene]]
   }

@@ -42,15 +42,15 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $views/lib/${top
 # the constraints are read as before the tree, so that port delays count from the clock
 # edge, and the ideal clocks take the mean insertion delay as latency, so port delays again
 # count from the registers' mean clock. the latency is taken without the driving cell of the
-# clock port, which adds its own delay at the top. shift runs on the same tree. the first
-# set_mode drops the model's constraints.
+# clock port, which adds its own delay at the top. shift and capture run on the same tree.
+# the first set_mode drops the model's constraints.
 set ::clock_tree_built 0
-foreach mode {func shift} {
+foreach mode {func shift capture} {
   set_mode $mode
   read_sdc $::env(SDC_[string toupper $mode])
   dict for {name time} $latency { set_clock_latency [format %.4f $time] [get_clocks $name] }
   set sdc $views/sdc/${top}_${mode}_$corner.sdc
-  write_sdc -mode $mode -digits 4 $sdc
+  write_sdc -digits 4 $sdc
 
   set file [open $sdc]
   set text [read $file]

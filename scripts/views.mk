@@ -13,7 +13,7 @@ VIEW_ENV := FLOW_BUILD=$(VIEWS_FLOW) VIEWS_DIR=$(VIEWS) BUILD_DIR=$(VIEWS)/work 
 
 VIEW_FILES := $(VIEWS)/gds/$(TOP).gds $(VIEWS)/lef/$(TOP).lef $(VIEWS)/verilog/$(TOP).v $(VIEWS)/verilog/$(TOP).pg.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(TOP)_$(corner).lib $(VIEWS)/spef/$(TOP)_$(corner).spef \
-    $(VIEWS)/sdc/$(TOP)_func_$(corner).sdc $(VIEWS)/sdc/$(TOP)_shift_$(corner).sdc)
+    $(VIEWS)/sdc/$(TOP)_func_$(corner).sdc $(VIEWS)/sdc/$(TOP)_shift_$(corner).sdc $(VIEWS)/sdc/$(TOP)_capture_$(corner).sdc)
 
 .PHONY: views check-views check-views-test
 
@@ -54,10 +54,10 @@ $(VIEWS)/lef/$(TOP).lef $(VIEWS)/verilog/$(TOP).pg.v $(VIEWS)/spef/$(TOP)_tt_025
 VIEW_MODEL_KEYS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/work/model_$(corner).key)
 
 $(VIEW_MODEL_KEYS): $(VIEWS)/work/model_%.key: $(VIEWS_FLOW)/final.odb $(VIEWS)/spef/$(TOP)_%.spef $(VIEW_CELL_LIB) \
-  $(VIEW_SRAM_LIB) $(VIEW_SRAM_LEF) flow/views_model.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc FORCE
+  $(VIEW_SRAM_LIB) $(VIEW_SRAM_LEF) flow/views_model.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc FORCE
 	$(call key,$* $(VIEWS_FLOW))
 
-$(VIEWS)/lib/$(TOP)_%.lib $(VIEWS)/sdc/$(TOP)_func_%.sdc $(VIEWS)/sdc/$(TOP)_shift_%.sdc: $(VIEWS)/work/model_%.key
+$(VIEWS)/lib/$(TOP)_%.lib $(VIEWS)/sdc/$(TOP)_func_%.sdc $(VIEWS)/sdc/$(TOP)_shift_%.sdc $(VIEWS)/sdc/$(TOP)_capture_%.sdc: $(VIEWS)/work/model_%.key
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/lib $(VIEWS)/sdc
 	$(call run_layout,views_model,model_$*,$(VIEW_ENV) CORNER=$* CORNER_LIB=$(subst %,$*,$(VIEW_CELL_LIB)))
 	@grep '^insertion delay' $(VIEWS)/logs/model_$*.log
@@ -94,9 +94,10 @@ define view_model_timing
 	  || { tail -20 $(basename $(3)).log; rm -f $(3); exit 1; }
 endef
 
-check-views: $(VIEW_FLAT_KEYS:.key=.tsv) $(VIEW_MODEL_TABLE_KEYS:.key=.tsv)
+check-views: $(VIEW_FLAT_KEYS:.key=.tsv) $(VIEW_MODEL_TABLE_KEYS:.key=.tsv) $(VIEW_FILES)
 	@python3 scripts/check_views.py \
 	  $(foreach corner,$(VIEW_CHECK_CORNERS),--tables $(corner) $(VIEW_CHECKS)/flat_$(corner).tsv $(VIEW_CHECKS)/model_$(corner).tsv)
+	@python3 scripts/check_view_files.py $(filter-out %.gds,$(VIEW_FILES))
 
 # the check must fail on its bad cases, with each line of $(2)
 define views_expect_failure
@@ -114,3 +115,5 @@ check-views-test: $(VIEW_CHECKS)/flat_ff_n40C_1v95.tsv $(VIEWS)/lib/$(TOP)_ss_10
 	$(call view_model_timing,ff_n40C_1v95,$(VIEWS)/lib/$(TOP)_ss_100C_1v60.lib,$(VIEWS)/tests/slow_model_ff.tsv)
 	$(call views_expect_failure,views_slow_model,tests/cases/views/slow_model.expected,\
 	  python3 scripts/check_views.py --tables ff_n40C_1v95 $(VIEW_CHECKS)/flat_ff_n40C_1v95.tsv $(VIEWS)/tests/slow_model_ff.tsv)
+	$(call views_expect_failure,view_files,tests/cases/views/machine_paths.expected,\
+	  python3 scripts/check_view_files.py tests/cases/views/machine_paths.sdc)

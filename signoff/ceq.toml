@@ -20,6 +20,23 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# capture runs on the tester's clock as shift does, so it keeps the shift rows
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.39]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # scan ports in functional mode: scan_en and scan_mode are held by case
 # analysis, and the chain ends keep the tester's budget
 [[timing.port]]
@@ -28,14 +45,17 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# the fifo keeps its structure in capture, where its two clocks are timed as one pair
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+modes = ["func", "capture"]
 reason = "Gray pointers of the sample FIFO"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.words"]
+modes = ["func", "capture"]
 reason = "FIFO words are read only where the synchronized write pointer shows them written"
 
 # the sram's 40 ps limit on its address and mask pins is met by no cell at ss, so
@@ -56,7 +76,8 @@ stage = "layout"
 reason = "scan flip-flops, chains and the scan enable tree are added in layout; functional mode holds scan_en at 0"
 
 # resets are asserted asynchronously and released through two-stage chains in their
-# own domain; shift mode only shifts the chains and is not searched
+# own domain; shift mode only shifts the chains and is not searched, and capture
+# holds both resets released
 [[crossing]]
 scheme = "reset"
 from = ["rst_smp_n"]
