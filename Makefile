@@ -186,6 +186,7 @@ include scripts/checks.mk
 endif
 include scripts/views.mk
 include scripts/handoff.mk
+include scripts/margin.mk
 # a release run adds --release: SIGNOFF_FLAGS="--release --record"
 SIGNOFF_FLAGS ?= --record
 signoff: $(B)/final.gds

@@ -19,7 +19,7 @@ OWN_CHECKS := check-utilization check-hold-buffers check-clocks check-offsets ch
 
 include tools/fourstate.mk
 
-.PHONY: own-checks own-check-tests own-checks-placed $(OWN_CHECKS)
+.PHONY: own-checks own-check-tests own-checks-placed worst-paths $(OWN_CHECKS)
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -106,3 +106,25 @@ own-check-tests:
 	$(call run_fourstate,$(CHECKS)/tests/fourstate,scripts/fourstate_tb.sv tests/cases/fourstate/bad_ceq.sv)
 	$(call expect_failure,fourstate,tests/cases/fourstate/bad.expected,\
 	  python3 scripts/check_fourstate.py --log $(CHECKS)/tests/fourstate/sim.log --design rtl)
+	$(call expect_failure,worst_paths,tests/cases/worst_paths/truncated.expected,\
+	  python3 scripts/worst_paths.py tests/cases/worst_paths/truncated.tsv)
+	$(call expect_failure,view_files,tests/cases/views/machine_paths.expected,\
+	  python3 scripts/check_view_files.py tests/cases/views/machine_paths.sdc)
+
+# worst path of each kind in every mode, setup at ss and hold at ff, on the extracted layout
+WORST_PATH_MODES := func shift capture
+WORST_PATH_TABLES := $(foreach mode,$(WORST_PATH_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS)/worst_paths/$(mode)_$(corner).tsv))
+
+$(CHECKS)/worst_paths/paths.key: $(CHECK_DEF) $(foreach corner,$(CLOCK_CORNERS),$(SPEF_$(corner))) \
+  scripts/worst_paths.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) FORCE
+	$(call key,$(CHECK_DEF) $(foreach corner,$(CLOCK_CORNERS),$(SPEF_$(corner))))
+
+$(WORST_PATH_TABLES): $(CHECKS)/worst_paths/%.tsv: $(CHECKS)/worst_paths/paths.key
+	@stem=$*; mode=$${stem%%_*}; corner=$${stem#*_}; \
+	$(FLOW_ENV) MODE=$$mode CORNER=$$corner CORNER_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib \
+	  CHECK_DEF=$(abspath $(CHECK_DEF)) SDC=$(abspath constraints)/$$mode.sdc SPEF=$(abspath $(PARASITICS))/$$corner.spef \
+	  OUT=$@ openroad -threads 2 -exit -no_init scripts/worst_paths.tcl > $(CHECKS)/worst_paths/$*.log 2>&1 \
+	  || { tail -20 $(CHECKS)/worst_paths/$*.log; rm -f $@; exit 1; }
+
+worst-paths: $(WORST_PATH_TABLES)
+	@python3 scripts/worst_paths.py $^

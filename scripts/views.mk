@@ -115,5 +115,3 @@ check-views-test: $(VIEW_CHECKS)/flat_ff_n40C_1v95.tsv $(VIEWS)/lib/$(TOP)_ss_10
 	$(call view_model_timing,ff_n40C_1v95,$(VIEWS)/lib/$(TOP)_ss_100C_1v60.lib,$(VIEWS)/tests/slow_model_ff.tsv)
 	$(call views_expect_failure,views_slow_model,tests/cases/views/slow_model.expected,\
 	  python3 scripts/check_views.py --tables ff_n40C_1v95 $(VIEW_CHECKS)/flat_ff_n40C_1v95.tsv $(VIEWS)/tests/slow_model_ff.tsv)
-	$(call views_expect_failure,view_files,tests/cases/views/machine_paths.expected,\
-	  python3 scripts/check_view_files.py tests/cases/views/machine_paths.sdc)

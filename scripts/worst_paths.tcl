@@ -1,0 +1,53 @@
+source $::env(FLOW_DIR)/settings.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set side [expr {[string match ss* $corner] ? "max" : "min"}]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $::env(CORNER_LIB)
+read_liberty $::env(SRAM_LIB)
+read_def $::env(CHECK_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+
+# path kinds
+# scan data and enable pins and the scan ports carry paths that scan_en at 0 never uses,
+# so the design's own paths leave them out
+set launch [all_registers -clock_pins]
+set capture {}
+set scan_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] in {SCD SCE}} { lappend scan_pins $pin } else { lappend capture $pin }
+}
+set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_out*]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} { lappend inputs $port }
+}
+set kinds [list \
+  all {} \
+  register_to_register [list -from $launch -to $capture] \
+  register_to_output [list -from $launch -to [get_ports $outputs]] \
+  input_to_register [list -from $inputs -to $capture] \
+  scan [list -to $scan_pins]]
+
+set out [open $::env(OUT) w]
+puts $out "#mode\t$mode"
+puts $out "#corner\t$corner"
+puts $out "#check\t[expr {$side eq "max" ? "setup" : "hold"}]"
+foreach {kind options} $kinds {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$options]
+  if {![llength $paths]} {
+    puts $out "$kind\tnone"
+    continue
+  }
+  set path [lindex $paths 0]
+  puts $out [format "%s\t%.3f\t%s\t%s" $kind [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts "$mode $corner $kind"
+  report_checks -path_delay $side -group_path_count 1 {*}$options
+}
+close $out
