@@ -15,9 +15,10 @@ CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 SCAN_MODELS := tb/scan/cells.v tb/models/$(SRAM).v
 ARRIVALS := $(foreach corner,$(CLOCK_CORNERS),--arrivals $(firstword $(subst _, ,$(corner))) $(CHECKS)/clocks/arrivals_$(corner).tsv)
 OWN_CHECKS := check-utilization check-hold-buffers check-clocks check-offsets check-scan check-fourstate \
-  check-fourstate-synthesis check-fourstate-layout
+  check-fourstate-synthesis check-fourstate-layout check-random-start check-fourstate-bench
 
 include tools/fourstate.mk
+include tools/randomstart.mk
 
 .PHONY: own-checks own-check-tests own-checks-placed worst-paths $(OWN_CHECKS)
 
@@ -62,6 +63,13 @@ check-fourstate:
 	$(call run_fourstate,$(CHECKS)/fourstate/rtl,scripts/fourstate_tb.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/$(SRAM).v $(RTL_FILES))
 	@python3 scripts/check_fourstate.py --log $(CHECKS)/fourstate/rtl/sim.log --design rtl
 
+# the testbench runs in four states, against the misses listed with their reason
+BENCH_RUNS := $(patsubst +test=%,%,$(call json_path,bench plusargs))
+
+check-fourstate-bench:
+	@$(MAKE) --no-print-directory -j 4 $(foreach run,$(BENCH_RUNS),$(FOURSTATE_BENCH)/$(run).log)
+	@python3 scripts/check_listed_misses.py --logs $(FOURSTATE_BENCH) --runs $(BENCH_RUNS) --misses tb/fourstate_misses.tsv
+
 check-fourstate-synthesis:
 	$(call run_fourstate,$(CHECKS)/fourstate/synthesis,scripts/fourstate_tb.sv tb/models/$(SRAM).v $(CELL_MODELS) $(SYNTH_NETLIST),$(FOURSTATE_GATES))
 	@python3 scripts/check_fourstate.py --log $(CHECKS)/fourstate/synthesis/sim.log --design synthesis
@@ -91,7 +99,7 @@ endef
 
 BAD_ARRIVALS := --arrivals ss tests/cases/clocks/ss.tsv --arrivals ff tests/cases/clocks/ff.tsv
 
-own-check-tests:
+own-check-tests: check-random-start-test
 	$(call expect_failure,utilization,tests/cases/utilization/bad.expected,\
 	  python3 scripts/check_utilization.py --def tests/cases/utilization/bad.def --settings flow/settings.tcl)
 	$(call expect_failure,hold_buffers,tests/cases/hold/bad.expected,\
@@ -106,6 +114,9 @@ own-check-tests:
 	$(call run_fourstate,$(CHECKS)/tests/fourstate,scripts/fourstate_tb.sv tests/cases/fourstate/bad_ceq.sv)
 	$(call expect_failure,fourstate,tests/cases/fourstate/bad.expected,\
 	  python3 scripts/check_fourstate.py --log $(CHECKS)/tests/fourstate/sim.log --design rtl)
+	$(call expect_failure,listed_misses,tests/cases/fourstate/misses.expected,\
+	  python3 scripts/check_listed_misses.py --logs tests/cases/fourstate/misses --runs workload eq_fast switch \
+	  --misses tests/cases/fourstate/misses/listed.tsv)
 	$(call expect_failure,worst_paths,tests/cases/worst_paths/truncated.expected,\
 	  python3 scripts/worst_paths.py tests/cases/worst_paths/truncated.tsv)
 	$(call expect_failure,view_files,tests/cases/views/machine_paths.expected,\

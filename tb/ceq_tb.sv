@@ -83,6 +83,8 @@ module ceq_tb;
   bit    want_mode_delta;
   bit    want_stopped_update;
   bit    want_every_phase;
+  string symbol_path;
+  int    symbol_file;
 
   // case files
   logic [23:0] stimulus [STIMULUS_DEPTH];
@@ -777,7 +779,10 @@ module ceq_tb;
       end
       if (sym_valid && sym_ready && rst_core_n) begin
         if (sym_code == 4'd15) take_reply(sym_i, sym_q);
-        else take_symbol(sym_code, sym_i, sym_q);
+        else begin
+          if (symbol_file != 0) $fdisplay(symbol_file, "%h %h %h", sym_i, sym_q, sym_code);
+          take_symbol(sym_code, sym_i, sym_q);
+        end
       end
       holding = sym_valid && !sym_ready && rst_core_n;
       held_word = {sym_code, sym_i, sym_q};
@@ -903,6 +908,14 @@ module ceq_tb;
     quiet_cycles = 0;
 
     choose_settings();
+
+    // symbols as received, for comparing runs
+    symbol_file = 0;
+    if (!finished && $value$plusargs("symbol_file=%s", symbol_path)) begin
+      symbol_file = $fopen(symbol_path, "w");
+      if (symbol_file == 0) fail($sformatf("cannot write %s", symbol_path));
+    end
+
     if (!finished) load_cases();
     if (!finished) begin
       gap_state = (gap_seed == 0) ? 32'h1 : gap_seed;
@@ -913,6 +926,10 @@ module ceq_tb;
         watchdog();
       join_none
     end
+  end
+
+  final begin
+    if (symbol_file != 0) $fclose(symbol_file);
   end
 
 endmodule
