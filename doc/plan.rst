@@ -396,6 +396,21 @@ asserted asynchronously and released through ``ceq_reset_sync`` in their own
 domain. The only crossings are the FIFO's Gray pointers and the words that
 they qualify, and the resets.
 
+Datapath registers that are written before their value is used have no reset.
+The step-size buffer of the equalizer update (``shift_buffer`` in
+``ceq_fir``, one entry for each chip parity) is read once before it is
+written. It is written when a chip leaves the filter, and when the first slot
+after power-up is an equalizer slot, the first two update steps read it before
+any chip has. Those steps take the error as zero, and a zero product stays zero
+under any shift, so the taps are written back unchanged and no symbol depends
+on the power-up value. Four-state simulation cannot follow this and marks the
+taps and every later symbol unknown in the testbench runs that start the
+equalizer at acquisition (``workload``, ``eq_fast``, ``eq_slow``,
+``eq_phase`` and ``backpressure``), which are kept as listed misses. The
+requirement is instead checked in two states: every testbench run, started
+from two random states of every register and SRAM word, must give the same
+symbols bit for bit.
+
 Clock gates (``ceq_clock_gate``, sky130_fd_sc_hd__sdlclkp with its test enable
 on ``scan_en``) stop the update lanes in rake slots and once converged, the
 filter lanes while no chip is in any MAC or error stage, and the searcher

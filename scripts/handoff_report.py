@@ -401,7 +401,7 @@ def read_signoff(report, limits, corners):
 
     # slack by mode and corner
     slack = []
-    for mode in ("func", "shift"):
+    for mode in ("func", "shift", "capture"):
         for short in ("ss", "tt", "ff"):
             corner = CORNER_NAMES[short]
             slack.append((mode, corner, figure(report, f"setup_slack_{mode}_{corner}_ns"),
