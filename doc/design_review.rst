@@ -3,10 +3,10 @@ Carluke-CEQ design review
 
 The plan was reviewed against the requirements before design work, and again
 later from the requirements and the plan alone. The signed-off layout of run 6
-was reviewed for closure. Each finding below was shown with a concrete failing case. The
-table gives the fix that the specification now carries and the testbench run
-or flow run that shows it holds. Bench runs are named by their plusargs
-(``+test=NAME``).
+was reviewed for closure, and the hand-off of release 1.0 for integration. Each
+finding below was shown with a concrete failing case. The table gives the fix
+that the specification now carries and the testbench run or flow run that
+shows it holds. Bench runs are named by their plusargs (``+test=NAME``).
 
 First review
 ------------
@@ -161,4 +161,49 @@ Closure review
      - moderate
      - The specification states that the controller must program ``conv_thr`` before equalizer mode is useful, with the value 620 from the reference model (settled slot error 577 to 610 at ``mu`` = 8 on the testbench channels, 640 for a zero output).
      - ``workload``: programs 620; the update stops from slot 4, runs again after a forced rake slot, and register 1 shows both states; the model's own test checks all five channels.
+
+Release 1.0 review
+------------------
+
+The hand-off of release 1.0 was read as a block owner receives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Scan capture (``scan_en`` 0, ``scan_mode`` 1, the tester's clock on both pins) was timed in no mode, so hold between the clk_smp and clk_core trees on the FIFO's pointers and words, which ``func`` bounds by maximum delay alone, was not shown at ff.
+     - serious
+     - A ``capture`` mode with its own constraints (40 ns on both clocks as one synchronous pair, both resets held high, 10 ns port budgets) is signed off and repaired by the flow at ss and ff. The specification gives the tester's duties in capture. The capture paths needed no repair, because ``shift`` already times the D pins of the scan flip-flops and its hold repair had padded them.
+     - Run 11: capture hold at ff +0.106 ns (Gray pointer into the read synchronizer), setup at ss +17.57 ns; crossings searched in capture.
+   * - H2
+     - The four-state testbench run ``eq_fast`` stopped on an unknown symbol at cycle 103263, with the cause not traced.
+     - moderate
+     - Traced to the update's step-size buffer, read before its first write by two update steps whose error is zero, so no symbol depends on it. The RTL is unchanged, and the specification states the case.
+     - ``make check-random-start``: all 11 runs from two random start states give the same symbols. ``make check-fourstate-bench``: five runs are listed misses with this reason.
+   * - H3
+     - The layout scripts called two commands of the router's own, which OpenROAD does not have, and used two options that it does not know.
+     - moderate
+     - Every command and option was tried in OpenROAD. The four steps are called by name and defined in a hook file beside the tools, and ``write_sdc`` goes without ``-mode``.
+     - The rebuilt final DEF equals that of release 1.0 byte for byte. The view check fails where a view sources or names a file of the build machine.
+   * - H4
+     - The README named release 1.0 by a tag that a clone of the branch does not hold.
+     - minor
+     - The README has a table of releases with the commit that each was built from and the commit that holds its records, and the release records name them the same way.
+     - The table in the README.
+   * - H5
+     - The worst setup and hold paths reported were scan inputs into scan data pins, which ``scan_en`` at 0 never uses.
+     - minor
+     - The worst path of each kind (register to register, register to output, input to register, scan) is reported in every mode.
+     - ``make worst-paths`` on the release layout, in the release record.
+   * - H6
+     - Every SRAM path rests on the typical view derated by 10%, with no margin stated.
+     - moderate
+     - The factor on the SRAM's own arcs at which the first SRAM path fails is found by bisection on the signed-off layout.
+     - ``make sram-margin``: setup fails first at 11.38 (the u_cb3 read), and no factor down to 0 fails hold (u_tm0 ``din0[0]`` keeps +0.089 ns).
 

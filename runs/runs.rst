@@ -98,6 +98,16 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 355,064 um2
      - 10_release.rst
+   * - 11
+     - 8568688
+     - GDS and a whole sign-off run in three modes, SIGNOFF PASS
+     - +0.92 ns (the layout of run 10, byte for byte)
+     - 0
+     - +0.104 ns
+     - 0
+     - 0
+     - 355,064 um2
+     - 11_capture.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw

@@ -6,12 +6,12 @@ ceq,cell_area_um2,355064
 ceq,core_area_um2,3.60541e+06
 ceq,die_area_um2,3.6932e+06
 ceq,excepted_endpoints,2167
-ceq,exceptions,11
+ceq,exceptions,14
 ceq,hold_slack_ns,0.103796
 ceq,max_delays_ns,56.04
 ceq,period_ns,13.02
 ceq,power_mw,87.3408
 ceq,setup_slack_ns,0.921268
 ceq,synth_cells,27961
-ceq,timed_endpoints,23558
+ceq,timed_endpoints,34376
 ceq,wire_length_um,1.60802e+06

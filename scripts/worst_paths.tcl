@@ -9,9 +9,11 @@ read_lef $sram_lef
 read_liberty $::env(CORNER_LIB)
 read_liberty $::env(SRAM_LIB)
 read_def $::env(CHECK_DEF)
+# the parasitics come first, since the port delays count from clock arrivals that the
+# constraints take from the session as it stands
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
 
 # path kinds
 # scan data and enable pins and the scan ports carry paths that scan_en at 0 never uses,
