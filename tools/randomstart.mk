@@ -28,14 +28,16 @@ FORCE:
 random-start-runs: $(RANDOM_START_LOGS)
 
 # The block runs in two states from a start state drawn from the seed, memory arrays included,
-# while the bench starts as in its normal runs. The log ends with the exit code.
+# while the bench starts as in its normal runs. The log ends with the exit code, and the
+# symbols that the bench prints are taken from it.
 $(RANDOM_START)/%.log: FORCE
 	@mkdir -p $(@D)
 	@rm -f $(basename $@).sym
 	@{ $(SIMULATOR) sim --top $(BENCH_TOP) --seed 1 --threads 1 \
 	  --two-state=random:$(notdir $(@D)) --two-state-module $(TOP) \
 	  tb/models/*.v $(RTL_FILES) $(BENCH_FILES) \
-	  +test=$(notdir $*) +period_ns=$(BENCH_PERIOD) +symbol_file=$(basename $@).sym > $@ 2>&1; echo "exit $$?" >> $@; }
+	  +test=$(notdir $*) +period_ns=$(BENCH_PERIOD) +print_symbols > $@ 2>&1; echo "exit $$?" >> $@; }
+	@sed -n 's/^SYMBOL //p' $@ > $(basename $@).sym
 
 check-random-start:
 	@start=$$(date +%s); \
