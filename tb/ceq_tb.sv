@@ -83,8 +83,7 @@ module ceq_tb;
   bit    want_mode_delta;
   bit    want_stopped_update;
   bit    want_every_phase;
-  string symbol_path;
-  int    symbol_file;
+  bit    print_symbols;
 
   // case files
   logic [23:0] stimulus [STIMULUS_DEPTH];
@@ -780,7 +779,7 @@ module ceq_tb;
       if (sym_valid && sym_ready && rst_core_n) begin
         if (sym_code == 4'd15) take_reply(sym_i, sym_q);
         else begin
-          if (symbol_file != 0) $fdisplay(symbol_file, "%h %h %h", sym_i, sym_q, sym_code);
+          if (print_symbols) $display("SYMBOL %h %h %h", sym_i, sym_q, sym_code);
           take_symbol(sym_code, sym_i, sym_q);
         end
       end
@@ -910,11 +909,7 @@ module ceq_tb;
     choose_settings();
 
     // symbols as received, for comparing runs
-    symbol_file = 0;
-    if (!finished && $value$plusargs("symbol_file=%s", symbol_path)) begin
-      symbol_file = $fopen(symbol_path, "w");
-      if (symbol_file == 0) fail($sformatf("cannot write %s", symbol_path));
-    end
+    print_symbols = $test$plusargs("print_symbols");
 
     if (!finished) load_cases();
     if (!finished) begin
@@ -926,10 +921,6 @@ module ceq_tb;
         watchdog();
       join_none
     end
-  end
-
-  final begin
-    if (symbol_file != 0) $fclose(symbol_file);
   end
 
 endmodule
