@@ -200,10 +200,10 @@ The hand-off of release 1.0 was read as a block owner receives it.
      - The worst setup and hold paths reported were scan inputs into scan data pins, which ``scan_en`` at 0 never uses.
      - minor
      - The worst path of each kind (register to register, register to output, input to register, scan) is reported in every mode.
-     - ``make worst-paths`` on the release layout, in the release record.
+     - ``make worst-paths`` in run 12, the release record.
    * - H6
      - Every SRAM path rests on the typical view derated by 10%, with no margin stated.
      - moderate
      - The factor on the SRAM's own arcs at which the first SRAM path fails is found by bisection on the signed-off layout.
-     - ``make sram-margin``: setup fails first at 11.38 (the u_cb3 read), and no factor down to 0 fails hold (u_tm0 ``din0[0]`` keeps +0.089 ns).
+     - ``make sram-margin`` in runs 11 and 12: setup fails first at 11.38 (the u_cb3 read), and no factor down to 0 fails hold (u_tm0 ``din0[0]`` keeps +0.089 ns).
 

@@ -68,9 +68,10 @@ driving each input and 10 fF on each output, and a weaker driver or a larger
 load needs a buffer at the pin. Every output is driven straight from a
 register, and ``sym_ready`` and ``cmd_valid`` feed only registers.
 
-In ``shift`` every timed port has 10 ns of the tester's 40 ns clock, in and
-out. The reset pins have no budget against a clock. The block bounds only its
-own path from each pin to the reset synchronizers, to 13.02 ns in ``func``.
+In ``shift`` and ``capture`` every timed port has 10 ns of the tester's 40 ns
+clock, in and out. The reset pins have no budget against a clock. The block
+bounds only its own path from each pin to the reset synchronizers, to
+13.02 ns in ``func``, and ``capture`` holds both resets high.
 
 Clocks
 ------
@@ -80,31 +81,33 @@ Clocks
 
    * - clock
      - ``func``
-     - ``shift``
+     - ``shift`` and ``capture``
      - source
    * - ``clk_core``
      - 13.02 ns (76.8 MHz)
      - 40 ns (25 MHz)
-     - modem clock, and the tester's clock in ``shift``
+     - modem clock, and the tester's clock in test
    * - ``clk_smp``
      - 130.2 ns (7.68 MHz), asynchronous to clk_core
-     - 40 ns (25 MHz)
-     - front-end clock, and the tester's clock in ``shift``
+     - 40 ns (25 MHz), timed with clk_core as one clock
+     - front-end clock, and the tester's clock in test
 
 The block's constraints carry 0.39 ns of setup and 0.05 ns of hold
 uncertainty on each clock, and the clock jitter delivered by the top must fit
-within them. The block is constrained and signed off in two modes, ``func``
-(``scan_en`` and ``scan_mode`` at 0) and ``shift`` (both at 1).
+within them. The block is constrained and signed off in three modes, ``func``
+(``scan_en`` and ``scan_mode`` at 0), ``shift`` (both at 1) and ``capture``
+(``scan_en`` at 0 and ``scan_mode`` at 1, with both resets held high), as
+"Carluke-CEQ specification", section "Clocks, resets and scan", gives.
 
 The insertion delay of clk_core from its pin to the balanced flops must stay
 at or below 3.5 ns, with at most 0.6 ns of skew, so that the block matches the
 modem's other blocks. The top balances its own tree against the mean arrival
 at ss and ff given in the layout figures. The clk_smp tree is brought level
 with clk_core by a chain of clock buffers at its root, because in ``shift``
-both pins carry the tester's clock and the sample FIFO's clk_smp registers
-launch into clk_core registers. The top must therefore deliver the shift clock
-to both pins with the same arrival. Any skew between them comes straight off
-the hold margin of those paths.
+and ``capture`` both pins carry the tester's clock and the sample FIFO's
+clk_smp registers launch into clk_core registers. The top must therefore
+deliver the tester's clock to both pins with the same arrival. Any skew
+between them comes straight off the hold margin of those paths.
 
 Offsets of single clock pins from the balanced tree are written in a skew
 schedule, each with its reason. The scheduled values and those achieved at ss
@@ -223,6 +226,33 @@ A register captures every read at ``dout1`` and every output is driven from a
 register, so the estimate bears on paths inside the block and not on the port
 budgets.
 
+The margin of the estimate was measured on the signed-off layout with its
+extracted parasitics (``make sram-margin`` in run 12, the release run of
+1.0.1, whose layout is that of release 1.0). One factor scales the SRAM's own
+arcs, its read delay together with the setup or hold value at its inputs,
+where the sign-off derates the delay alone by 1.10 at ss and 0.90 at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - factor at the first failure
+     - first failing path
+   * - setup at ss
+     - 11.38
+     - u_cb3 read from ``dout1[28]`` into ``read_data[28]``, +4.08 ns as signed off
+   * - hold at ff
+     - none from 1 down to 0
+     - u_tm0 ``din0[0]`` from ``u_fir.load_word0[0]``, +0.145 ns as signed off and +0.089 ns with the SRAM's arcs at zero
+
+Read data leaves after the falling edge, so a read path has 6.51 ns for a
+read delay of 0.40 ns in the typical view, and the factor is large. The write
+paths depend on the SRAM only through its setup and hold values (0.103 ns and
+-0.056 ns typical). The worst of them, into ``din0`` of u_tm0, keeps +1.64 ns
+of setup as signed off and +0.57 ns at the factor of 11.38. At ff a write path
+into u_tm0 would fail hold only if the SRAM's true hold time there were
++0.09 ns or more.
+
 Hand-off views
 --------------
 
@@ -250,15 +280,16 @@ Hand-off views
      - max RC for ss, nominal RC for tt, min RC for ff
      - timing with the netlist
    * - SDC
-     - ``func`` and ``shift``, one file for each corner
+     - ``func``, ``shift`` and ``capture``, one file for each corner
      - timing with the netlist and SPEF
 
 The Liberty models hold the timing from the pins to the first registers and
 from the last registers to the pins. They leave out the register-to-register
 paths inside the block, and with them every SRAM path and its estimate, which
 the block's own sign-off closed. They model ``func`` only, so the timing of
-``shift`` at the top, or a flat check, needs the netlist, the SPEF and the
-SDC.
+``shift`` and ``capture`` at the top, or a flat check, needs the netlist, the
+SPEF and the SDC. No view reads or names another file, so the top can read
+them from any folder.
 
 Open items
 ----------
@@ -274,18 +305,21 @@ project's own checks prove.
 - Metal density is not checked and crosstalk is not judged.
 - The equivalence proof holds ``scan_en`` at 0 and leaves out ``scan_out``,
   which the project's own scan shift simulation covers instead.
-- Scan capture (``scan_en`` at 0 with ``scan_mode`` at 1) has no constraints
-  of its own and is not timed.
+- ``capture`` is timed with both resets held high, so a reset pulse during
+  test is not timed.
 - Clock offsets are built late only, from clock buffers ahead of the pin. No
   entry of the schedule asks for an early one, which would need a branch
   tapped higher in the tree, and the flow does not build such a branch.
 - The convergence thresholds depend on the cell, and the reset values never
   stop the equalizer update (section "Configuration"). The value 620 comes
   from the reference model on the testbench channels only.
-- In four-state simulation the testbench runs that start the equalizer show an
-  unknown symbol at its first chips. The cause was not traced. The sign-off's
-  gate-level runs from three random start states and from all ones pass, and
-  so does every two-state run of the testbench.
+- In four-state simulation the five testbench runs that start the equalizer
+  at acquisition stop on an unknown symbol. The update's step-size buffer is
+  read once before its first write, by steps whose error is zero, so no symbol
+  depends on it ("Carluke-CEQ specification", section "Clocks, resets and
+  scan"). These runs are kept as listed misses, and every testbench run from
+  two random start states of every register and SRAM word gives the same
+  symbols bit for bit.
 
 Layout figures
 --------------

@@ -1,8 +1,9 @@
 Run 10: release 1.0
 ===================
 
-The release run started from a clean clone of commit 168cea2 with an empty
-build folder. ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the block from
+Release 1.0 was built from commit 168cea2, and its records are in commit
+0ed5592. The release run started from a clean clone of commit 168cea2 with an
+empty build folder. ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the block from
 synthesis to GDS, ran the whole sign-off in ``func`` and ``shift`` at ss, tt
 and ff with the release bars, and then the project's own checks. ``make views
 check-views check-views-test`` then built the hand-off views and read them

@@ -108,6 +108,16 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 355,064 um2
      - 11_capture.rst
+   * - 12
+     - 7b1276a, clean clone
+     - release run: GDS, views, ``signoff run --release``, SIGNOFF PASS
+     - +0.92 ns (the layout of run 10, byte for byte)
+     - 0
+     - +0.104 ns
+     - 0
+     - 0
+     - 355,064 um2
+     - 12_release.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
