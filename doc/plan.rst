@@ -397,19 +397,21 @@ domain. The only crossings are the FIFO's Gray pointers and the words that
 they qualify, and the resets.
 
 Datapath registers that are written before their value is used have no reset.
-The step-size buffer of the equalizer update (``shift_buffer`` in
-``ceq_fir``, one entry for each chip parity) is read once before it is
-written. It is written when a chip leaves the filter, and when the first slot
-after power-up is an equalizer slot, the first two update steps read it before
-any chip has. Those steps take the error as zero, and a zero product stays zero
-under any shift, so the taps are written back unchanged and no symbol depends
-on the power-up value. Four-state simulation cannot follow this and marks the
-taps and every later symbol unknown in the testbench runs that start the
-equalizer at acquisition (``workload``, ``eq_fast``, ``eq_slow``,
-``eq_phase`` and ``backpressure``), which are kept as listed misses. The
-requirement is instead checked in two states: every testbench run, started
-from two random states of every register and SRAM word, must give the same
-symbols bit for bit.
+The step-size buffer of the equalizer update (``shift_buffer`` in ``ceq_fir``,
+one 5-bit entry for each chip parity) is the exception. It is written when a
+chip leaves the filter, and when the first slot after power-up is an equalizer
+slot, the first two update steps read it before any chip has written it. Those
+steps take the error as zero, so the taps are written back unchanged, but state
+that nothing has set must not be read, and four-state simulation of the block
+or of a system that contains it would mark every later symbol unknown.
+
+The buffer is therefore cleared by ``rst_n``. The other remedy, holding the
+update off until its entry has been written, needs a valid bit for each entry
+and a gate on the update operands. The reset changes the kind of ten flip-flops
+and adds no cell. It puts nothing on the update's data path, since the reset
+pins are timed only for recovery and removal against ``rst_n``. The
+symbols are the same as before in every two-state testbench run, bit for bit,
+because no symbol depends on the value that the first steps read.
 
 Clock gates (``ceq_clock_gate``, sky130_fd_sc_hd__sdlclkp with its test enable
 on ``scan_en``) stop the update lanes in rake slots and once converged, the

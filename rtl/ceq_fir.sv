@@ -575,6 +575,16 @@ module ceq_fir #(
   always_ff @(posedge filter_clk) begin
     if (chip_valid) begin
       error_buffer[chip_index[0]] <= {error_scale(reference_i, chip_i), error_scale(reference_q, chip_q)};
+    end
+  end
+
+  // The first update steps after power-up can read the step size before any
+  // chip has written it, so unlike error_buffer (masked by history) it is reset.
+  always_ff @(posedge filter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_buffer[0] <= 5'd0;
+      shift_buffer[1] <= 5'd0;
+    end else if (chip_valid) begin
       shift_buffer[chip_index[0]] <= step_shift;
     end
   end
