@@ -21,15 +21,15 @@ define run_layout
 	@$(FLOW_ENV) $(3) $(LAYOUT) flow/$(1).tcl > $(B)/$(2).log 2>&1 || { tail -40 $(B)/$(2).log; exit 1; }
 endef
 
-# the netlist of the last stage against the RTL, scan held off and scan outputs removed;
-# the checker wants a real folder with its inputs one level down
+# a layout netlist $(1) of stage $(2) against the RTL, scan held off and scan outputs
+# removed; the checker wants a real folder with its inputs one level down
 define run_equivalence
-	@echo "equivalence: 5_1_global against the RTL"
-	@set -e; folder=$$(realpath $(B))/equivalence; rm -rf $$folder; mkdir -p $$folder/in; \
+	@echo "equivalence: $(2) against the RTL"
+	@set -e; folder=$$(realpath $(B))/equivalence_$(2); rm -rf $$folder; mkdir -p $$folder/in; \
 	$(SYNTHESIS) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
 	  --findings $$folder/in/ref.findings -o $$folder/in/ref.v $(RTL_FILES) > $$folder/ref.log 2>&1 \
 	  || { tail -20 $$folder/ref.log; exit 1; }; \
-	cp $(B)/5_1_global.func.v $$folder/in/net.v; \
+	cp $(1) $$folder/in/net.v; \
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|g' -e "s|@SRAM_LIB@|$$(realpath $(SRAM_LIB))|g" \
 	  tools/eqcheck.yaml > $$folder/job.yaml; \
 	cd $$folder; $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }; \
