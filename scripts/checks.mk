@@ -15,12 +15,13 @@ CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 SCAN_MODELS := tb/scan/cells.v tb/models/$(SRAM).v
 ARRIVALS := $(foreach corner,$(CLOCK_CORNERS),--arrivals $(firstword $(subst _, ,$(corner))) $(CHECKS)/clocks/arrivals_$(corner).tsv)
 OWN_CHECKS := check-utilization check-hold-buffers check-clocks check-offsets check-scan check-fourstate \
-  check-fourstate-synthesis check-fourstate-layout check-random-start check-fourstate-bench
+  check-fourstate-synthesis check-fourstate-layout check-random-start check-fourstate-bench check-symbols
 
 include tools/fourstate.mk
 include tools/randomstart.mk
+include tools/symbols.mk
 
-.PHONY: own-checks own-check-tests own-checks-placed worst-paths $(OWN_CHECKS)
+.PHONY: own-checks own-check-tests own-checks-placed worst-paths symbols-reference $(OWN_CHECKS)
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -70,6 +71,22 @@ check-fourstate-bench:
 	@$(MAKE) --no-print-directory -j 4 $(foreach run,$(BENCH_RUNS),$(FOURSTATE_BENCH)/$(run).log)
 	@python3 scripts/check_listed_misses.py --logs $(FOURSTATE_BENCH) --runs $(BENCH_RUNS) --misses tb/fourstate_misses.tsv
 
+# the testbench runs against the symbols of release 1.0.1
+SYMBOLS_REFERENCE := tests/cases/symbols/reference
+
+symbols-reference:
+	@rm -rf $(SYMBOLS)/release
+	@$(MAKE) --no-print-directory -j $(SYMBOLS_JOBS) $(foreach run,$(BENCH_RUNS),$(SYMBOLS)/release/$(run).log)
+	@python3 scripts/check_symbols.py write --logs $(SYMBOLS)/release --reference $(SYMBOLS_REFERENCE) \
+	  --runs $(BENCH_RUNS) --target symbols-reference --design $(SYMBOLS_RELEASE)
+
+check-symbols:
+	@rm -rf $(SYMBOLS)/current
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j $(SYMBOLS_JOBS) $(foreach run,$(BENCH_RUNS),$(SYMBOLS)/current/$(run).log) || exit 1; \
+	  echo "symbols: $(words $(BENCH_RUNS)) runs in $$(( $$(date +%s) - start )) s"
+	@python3 scripts/check_symbols.py compare --logs $(SYMBOLS)/current --reference $(SYMBOLS_REFERENCE) --runs $(BENCH_RUNS)
+
 check-fourstate-synthesis:
 	$(call run_fourstate,$(CHECKS)/fourstate/synthesis,scripts/fourstate_tb.sv tb/models/$(SRAM).v $(CELL_MODELS) $(SYNTH_NETLIST),$(FOURSTATE_GATES))
 	@python3 scripts/check_fourstate.py --log $(CHECKS)/fourstate/synthesis/sim.log --design synthesis
@@ -114,6 +131,9 @@ own-check-tests: check-random-start-test
 	$(call run_fourstate,$(CHECKS)/tests/fourstate,scripts/fourstate_tb.sv tests/cases/fourstate/bad_ceq.sv)
 	$(call expect_failure,fourstate,tests/cases/fourstate/bad.expected,\
 	  python3 scripts/check_fourstate.py --log $(CHECKS)/tests/fourstate/sim.log --design rtl)
+	$(call expect_failure,symbols,tests/cases/symbols/bad.expected,\
+	  python3 scripts/check_symbols.py compare --logs tests/cases/symbols/bad/logs --reference tests/cases/symbols/bad/reference \
+	  --runs workload switch forced eq_fast eq_slow gaps resets commands fullscale backpressure)
 	$(call expect_failure,listed_misses,tests/cases/fourstate/misses.expected,\
 	  python3 scripts/check_listed_misses.py --logs tests/cases/fourstate/misses --runs workload eq_fast switch \
 	  --misses tests/cases/fourstate/misses/listed.tsv)
