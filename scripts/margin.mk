@@ -7,8 +7,10 @@ SRAM_MARGIN_THREADS ?= 2
 
 .PHONY: sram-margin
 
-# both corners run side by side, and both results are printed before the verdict
-sram-margin: $(FLOW_COMMON) $(SRAM_LEF_RUN)
+# The layout's own copies of the sram views are read and never rebuilt, to leave a release
+# build as it was signed off. Both corners run side by side, and every result is printed
+# before the verdict.
+sram-margin: $(filter-out $(SRAM_LIB),$(FLOW_COMMON))
 	@mkdir -p $(SRAM_MARGIN)
 	@rm -f $(SRAM_MARGIN)/*.rpt $(SRAM_MARGIN)/*.log
 	@for run in $(SRAM_MARGIN_RUNS); do \
@@ -19,9 +21,11 @@ sram-margin: $(FLOW_COMMON) $(SRAM_LEF_RUN)
 	    openroad -exit -no_init scripts/sram_margin.tcl > $(SRAM_MARGIN)/$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	status=0; set -- $$pids; \
 	for run in $(SRAM_MARGIN_RUNS); do \
 	  log=$(SRAM_MARGIN)/$${run%%:*}.log; \
+	  wait $$1 || { status=1; failed="$$failed $$log"; }; shift; \
 	  grep '^sram margin ' $$log || { tail -20 $$log; echo "sram margin $$run: no result, see $$log"; status=1; }; \
 	done; \
+	for log in $$failed; do grep '^Error' $$log || tail -3 $$log; echo "sram margin: $$log ends in an error"; done; \
 	exit $$status

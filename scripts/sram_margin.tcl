@@ -19,7 +19,7 @@ if {$side eq "setup"} {
   error "SIDE must be setup or hold, not $side"
 }
 
-foreach name {CHECK_DEF SPEF CORNER_LIB SRAM_LIB} {
+foreach name {CHECK_DEF SPEF CORNER_LIB SRAM_LIB SRAM_LEF} {
   if {![file readable $::env($name)]} { error "$name: cannot read $::env($name)" }
 }
 
@@ -127,12 +127,15 @@ proc path_slack {arguments} {
 }
 
 proc write_report {line arguments args} {
-  set report [open $::env(REPORT) w]
+  set report [open $::env(REPORT) a]
   puts $report $line
   foreach note $args { puts $report $note }
   puts $report ""
   close $report
   report_checks {*}$arguments -format full_clock_expanded -fields {slew cap} -digits 4 >> $::env(REPORT)
+  set report [open $::env(REPORT) a]
+  puts $report ""
+  close $report
   puts $line
 }
 
@@ -148,6 +151,7 @@ proc give_up {hundredths text} {
   exit 1
 }
 
+close [open $::env(REPORT) w]
 set signed_off [lindex [worst_sram_path] 0]
 set started [clock seconds]
 
@@ -211,3 +215,163 @@ set_factor $fail
 write_report $line $arguments \
   "search range [factor_text $low] to [factor_text $high], $steps bisection steps, [expr {[clock seconds] - $started}] s" \
   "worst sram path slack as signed off [format %.4f $signed_off] ns"
+
+# margins as time, at ss only
+if {$side ne "setup"} { exit 0 }
+
+proc restore_signed_off {} {
+  global derate_edge nominal sram_lib_cell signed_off
+  set_timing_derate $derate_edge [factor_text $nominal] -cell_delay $sram_lib_cell
+  set_timing_derate $derate_edge 1.0 -cell_check $sram_lib_cell
+  if {abs([lindex [worst_sram_path] 0] - $signed_off) > 1e-6} {
+    error "the signed-off sram slack of $signed_off ns is not restored"
+  }
+}
+
+proc annotate_read {value} {
+  global read_arcs
+  dict for {clock_pin pins} $read_arcs { set_assigned_delay -cell -max -from $clock_pin -to $pins $value }
+}
+
+proc annotate_write {value} {
+  global setup_arcs
+  dict for {clock_pin pins} $setup_arcs { set_assigned_check -setup -from $clock_pin -to $pins $value }
+}
+
+# pins left out of the figures, with bus bits folded
+proc untimed_text {pins figures} {
+  set timed {}
+  foreach figure $figures { dict set timed [lindex $figure 2] 1 }
+  set folded {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {![dict exists $timed $name]} { dict incr folded [regsub {\[\d+\]$} $name {[*]}] }
+  }
+  if {![dict size $folded]} { return "none" }
+  join [lmap name [lsort [dict keys $folded]] { format "%s (%d)" $name [dict get $folded $name] }] ", "
+}
+
+proc figure_text {figure} {
+  lassign $figure allowed present pin port
+  format "%s (%s) present %.4f ns, allowed %.4f ns" $pin $port $present $allowed
+}
+
+# The figure is floored to 1 ps and annotated on every arc of its kind. It must meet there,
+# and 10 ps later the first failing sram path must be that of the figure's own pin.
+proc time_figure {kind annotate figure unit notes} {
+  global corner
+  lassign $figure allowed present pin port
+  set limit [expr {floor($allowed * 1000) / 1000.0}]
+  set beyond [expr {$limit + 0.010}]
+
+  $annotate $beyond
+  lassign [worst_sram_path] fail_slack arguments
+  set through [expr {[dict exists $arguments -through] ? [dict get $arguments -through] : ""}]
+  if {$fail_slack >= 0 || ($through ne $pin && [dict get $arguments -to] ne $pin)} {
+    error "$kind at [format %.3f $beyond] ns: worst sram path [path_text $arguments] with $fail_slack ns, not a failure at $pin"
+  }
+  $annotate $limit
+  set pass_slack [path_slack $arguments]
+  set worst_slack [lindex [worst_sram_path] 0]
+  if {$pass_slack < 0 || $worst_slack < 0} {
+    error "$kind at [format %.3f $limit] ns: path slack $pass_slack ns, worst sram slack $worst_slack ns"
+  }
+  $annotate $beyond
+
+  set present_text [format %.3f $present]
+  set line [format "sram margin %s %s: present %s ns, allowed %.3f ns %s, difference %.3f ns, at %s %s, first path %s, slack at %.3f ns %.4f ns, at %.3f ns %.4f ns" \
+    $kind [lindex [split $corner _] 0] $present_text $limit $unit [expr {$limit - $present_text}] $pin $port \
+    [path_text $arguments] $limit $pass_slack $beyond $fail_slack]
+  write_report $line $arguments {*}$notes
+}
+
+restore_signed_off
+set derate [expr {$nominal / 100.0}]
+
+# sram arcs by clock pin
+set read_arcs {}
+set setup_arcs {}
+foreach clock_pin [get_pins -of_objects $srams -filter "direction == input"] {
+  if {![regexp {/clk[01]$} [get_full_name $clock_pin]]} continue
+  foreach edge [get_timing_edges -from $clock_pin] {
+    set role [$edge role]
+    if {$role eq "Reg Clk to Q"} {
+      dict lappend read_arcs $clock_pin [get_property $edge to_pin]
+    } elseif {$role eq "setup"} {
+      dict lappend setup_arcs $clock_pin [get_property $edge to_pin]
+    }
+  }
+}
+set read_count [llength [concat {*}[dict values $read_arcs]]]
+set setup_count [llength [concat {*}[dict values $setup_arcs]]]
+if {$read_count != [llength $sram_outputs] || $setup_count != [llength $sram_inputs]} {
+  error "$read_count of [llength $sram_outputs] sram outputs have a clock arc, $setup_count of [llength $sram_inputs] inputs a setup check"
+}
+
+# read data, as arrival after the falling clock edge
+set read_figures {}
+dict for {clock_pin pins} $read_arcs {
+  set launch [get_property $clock_pin arrival_max_fall]
+  regexp {clk([01])$} [get_full_name $clock_pin] -> port
+  foreach pin $pins {
+    set edge [get_timing_edges -from $clock_pin -to $pin]
+    foreach transition {rise fall} {
+      set slack [get_property $pin slack_max_$transition]
+      if {![string is double -strict $slack]} { error "[get_full_name $pin]: slack $slack" }
+      if {$slack > 1e6} continue
+      # a read launched by the rising edge would come about 6.5 ns earlier than this
+      set delay [expr {[get_property $pin arrival_max_$transition] - $launch}]
+      set library [get_property $edge delay_max_$transition]
+      if {abs($delay - $derate * $library) > 1e-3} {
+        error "[get_full_name $pin] $transition arrives [format %.4f $delay] ns after the falling edge at [get_full_name $clock_pin], not $derate x $library ns"
+      }
+      lappend read_figures [list [expr {$delay + $slack}] $delay [get_full_name $pin] "$transition, port $port"]
+    }
+  }
+}
+if {![llength $read_figures]} { error "no sram output is timed" }
+set read_figures [lsort -real -index 0 $read_figures]
+set timed_pins [llength [lsort -unique [lmap figure $read_figures { lindex $figure 2 }]]]
+set untimed [untimed_text $sram_outputs $read_figures]
+
+set_timing_derate $derate_edge 1.0 -cell_delay $sram_lib_cell
+set notes [list \
+  "read data is launched by the falling clock edge: on all $timed_pins timed sram outputs the arrival is the falling-edge arrival at the sram clock pin plus $derate times the library delay" \
+  "not timed: $untimed" \
+  "allowed is the latest arrival after the falling edge at the sram clock pin, with the sram delay derate at 1.0 and every read arc annotated" \
+  "first five:"]
+foreach figure [lrange $read_figures 0 4] { lappend notes "  [figure_text $figure]" }
+time_figure read annotate_read [lindex $read_figures 0] "after the falling clock edge" $notes
+
+sta::remove_delay_slew_annotations
+restore_signed_off
+
+# write port, as setup value at the sram input
+set setup_pins [concat {*}[dict values $setup_arcs]]
+set write_figures {}
+foreach end [find_timing_paths -to $setup_pins -path_delay max -group_path_count [llength $setup_pins] -endpoint_path_count 1] {
+  set slack [$end slack]
+  if {abs($slack) > 1e-3} continue
+  if {[$end check_role] ne "setup"} { error "[get_full_name [$end pin]] ends a [$end check_role] path, not a setup check" }
+  set pin [get_full_name [$end pin]]
+  regexp {([01])(\[\d+\])?$} $pin -> port
+  set setup [expr {[$end margin] * 1e9}]
+  set transition [expr {[$end end_transition] eq "^" ? "rise" : "fall"}]
+  lappend write_figures [list [expr {$setup + $slack * 1e9}] $setup $pin "$transition, port $port"]
+}
+if {![llength $write_figures]} { error "no sram input is timed" }
+set write_figures [lsort -real -index 0 $write_figures]
+
+set notes [list \
+  "allowed is the largest setup value at the sram inputs, annotated on every setup check of ports 0 and 1" \
+  "[llength $write_figures] of $setup_count sram inputs are timed, not timed: [untimed_text $setup_pins $write_figures]"]
+foreach port {0 1} {
+  set worst ""
+  foreach figure $write_figures {
+    if {[string match "*port $port" [lindex $figure 3]]} { set worst $figure; break }
+  }
+  if {$worst eq ""} { lappend notes "port $port: no timed input" } else { lappend notes "port $port first: [figure_text $worst]" }
+}
+lappend notes "first five:"
+foreach figure [lrange $write_figures 0 4] { lappend notes "  [figure_text $figure]" }
+time_figure write annotate_write [lindex $write_figures 0] setup $notes
