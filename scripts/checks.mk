@@ -20,8 +20,27 @@ OWN_CHECKS := check-utilization check-hold-buffers check-clocks check-offsets ch
 include tools/fourstate.mk
 include tools/randomstart.mk
 include tools/symbols.mk
+include tools/gatelevel.mk
 
-.PHONY: own-checks own-check-tests own-checks-placed worst-paths symbols-reference $(OWN_CHECKS)
+# the layout netlist of GATE_DEF for the gate-level runs, kept apart from the checked layout's
+GATE_DEF ?= $(CHECK_DEF)
+GATE_LAYOUT := $(CHECKS)/gate_run/$(GATE_NAME)/layout.v
+
+$(GATE_LAYOUT:.v=.key): $(GATE_DEF) scripts/layout_netlist.tcl FORCE
+	$(call key,$(GATE_DEF))
+$(GATE_LAYOUT): $(GATE_LAYOUT:.v=.key)
+	@$(FLOW_ENV) CHECK_DEF=$(abspath $(GATE_DEF)) OUT=$@ openroad -exit -no_init scripts/layout_netlist.tcl \
+	  > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; rm -f $@; exit 1; }
+
+gate-run-test:
+	$(call expect_failure,gate_run_logs,tests/cases/gate_run/logs.expected,\
+	  python3 scripts/check_gate_run.py logs --period $(BENCH_PERIOD) --stop-edge 102959 \
+	  $(foreach case,unknown short wall unread missing,tests/cases/gate_run/$(case).log))
+	$(call expect_failure,gate_run_ports,tests/cases/gate_run/ports.expected,\
+	  python3 scripts/check_gate_run.py ports --netlist tests/cases/gate_run/ports.v --top $(TOP) --rtl $(RTL_FILES) \
+	  --bench tests/cases/gate_run/ports_tb.sv --held-zero $(GATE_HELD_ZERO) --unread $(GATE_UNREAD))
+
+.PHONY: own-checks own-check-tests own-checks-placed worst-paths symbols-reference gate-run-test $(OWN_CHECKS)
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -116,7 +135,7 @@ endef
 
 BAD_ARRIVALS := --arrivals ss tests/cases/clocks/ss.tsv --arrivals ff tests/cases/clocks/ff.tsv
 
-own-check-tests: check-random-start-test
+own-check-tests: check-random-start-test gate-run-test
 	$(call expect_failure,utilization,tests/cases/utilization/bad.expected,\
 	  python3 scripts/check_utilization.py --def tests/cases/utilization/bad.def --settings flow/settings.tcl)
 	$(call expect_failure,hold_buffers,tests/cases/hold/bad.expected,\
