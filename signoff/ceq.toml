@@ -1,5 +1,10 @@
-include = "signoff/ceq.limits.toml"
+include = ["signoff/ceq.limits.toml", "signoff/layout_$layout.toml"]
 design = "design.json"
+
+# eco: release 1.1, the functional ECO of release 1.0.1's routed layout; flow: the whole
+# flow from the RTL
+[vars]
+layout = "eco"
 
 [files]
 synth = "build/flow/synth.v"

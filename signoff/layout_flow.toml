@@ -1,0 +1,1 @@
+# the whole flow from the RTL starts from nothing, so nothing is frozen
