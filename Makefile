@@ -174,11 +174,13 @@ base-layout:
 	@$(MAKE) --no-print-directory gds DESIGN_JSON=$(BASE_RELEASE)/design.json BUILD_DIR=$(BASE_DIR) LAYOUT_PATH=flow
 $(BASE)/final.odb $(BASE)/final.def $(BASE)/final.gds $(BASE)/synth.v: base-layout
 
-$(B)/eco_patch.tcl: $(BASE)/synth.v $(B)/synth.v $(BASE)/final.def scripts/eco_patch.py
+$(B)/eco_patch.tcl: $(BASE)/synth.v $(B)/synth.v $(BASE)/final.def scripts/eco_patch.py flow/settings.tcl
 	@echo "$$(cat $(BASE_RELEASE)/final.def.sha256)  $(BASE)/final.def" | sha256sum --check --quiet \
 	  || { echo "$(BASE)/final.def is not the DEF of release 1.0.1"; exit 1; }
+	@echo "base: $(BASE_DIR)/final.def has the sha256 of release 1.0.1's, $$(cut -c1-16 $(BASE_RELEASE)/final.def.sha256)"
 	python3 scripts/eco_patch.py --released-synthesis $(BASE)/synth.v --new-synthesis $(B)/synth.v \
-	  --layout $(BASE)/final.def --out $@.new > $(B)/eco_patch.log || { cat $(B)/eco_patch.log; exit 1; }
+	  --layout $(BASE)/final.def --settings flow/settings.tcl --out $@.new > $(B)/eco_patch.log \
+	  || { cat $(B)/eco_patch.log; exit 1; }
 	@tail -1 $(B)/eco_patch.log
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -2,7 +2,8 @@
 """Derive a functional ECO of a routed layout from two synthesized netlists: the one that the
 layout was built from and the one of the new RTL. Registers are matched by name; a register
 whose flip-flop kind changes is swapped in the layout, and a reset pin that it gains is joined
-to the nearest copy of its reset net. Any other register change is refused, since it needs a
+to the nearest copy of its reset net that stays within the flow's fanout limit. Any other
+register change is refused, since it needs a
 cone of new logic. The equivalence proof of the patched layout shows whether the register
 changes were all that the RTL asked for."""
 
@@ -11,7 +12,7 @@ import math
 import re
 import sys
 
-from check_floorplan import CheckError, read_def
+from check_floorplan import CheckError, read_def, read_settings
 
 FLOP = re.compile(r"^sky130_fd_sc_hd__(s?)(e?df[a-z]+)_(\d+)$")
 RESET_PINS = {"dfrtp": "RESET_B", "dfrbp": "RESET_B", "dfstp": "SET_B", "dfsbp": "SET_B", "dfbbp": "RESET_B"}
@@ -88,6 +89,7 @@ def main():
     parser.add_argument("--released-synthesis", required=True)
     parser.add_argument("--new-synthesis", required=True)
     parser.add_argument("--layout", required=True, help="routed DEF of the released layout")
+    parser.add_argument("--settings", required=True, help="flow settings, for max_fanout")
     parser.add_argument("--out", required=True, help="patch: one Tcl command a line")
     arguments = parser.parse_args()
     try:
@@ -97,6 +99,10 @@ def main():
         design = read_def(arguments.layout)
         components = {name.replace("\\", ""): value for name, value in design["components"].items()}
         pin_nets = def_connections(arguments.layout)
+        max_fanout = int(read_settings(arguments.settings)["max_fanout"])
+        loads = {}
+        for net in pin_nets.values():
+            loads[net] = loads.get(net, -1) + 1
 
         added = sorted(set(new) - set(released))
         removed = sorted(set(released) - set(new))
@@ -143,11 +149,16 @@ def main():
                 other = components[candidate[0]]
                 return math.hypot(other["x"] - component["x"], other["y"] - component["y"])
 
-            nearest = min(candidates, key=lambda candidate: (distance(candidate), candidate[1]))
+            # a copy of the reset net at its fanout limit is passed over for the next nearest
+            with_room = [candidate for candidate in candidates if loads[candidate[1]] < max_fanout]
+            if not with_room:
+                raise CheckError(f"{key}: every copy of its reset net has {max_fanout} loads or more")
+            nearest = min(with_room, key=lambda candidate: (distance(candidate), candidate[1]))
+            loads[nearest[1]] += 1
             commands.append(f"eco_swap {{{layout_name}}} {master}")
             commands.append(f"eco_connect {{{layout_name}}} {reset_pin} {{{nearest[1]}}}")
             print(f"{layout_name}: {component['master']} to {master}, {reset_pin} on {nearest[1]} "
-                  f"(as {nearest[0]}, {distance(nearest):.1f} um away)")
+                  f"(as {nearest[0]}, {distance(nearest):.1f} um away, {loads[nearest[1]]} loads)")
     except (OSError, CheckError, KeyError, ValueError) as error:
         print(f"eco_patch: FAIL, {error}")
         return 1
