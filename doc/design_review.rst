@@ -207,3 +207,25 @@ The hand-off of release 1.0 was read as a block owner receives it.
      - The factor on the SRAM's own arcs at which the first SRAM path fails is found by bisection on the signed-off layout.
      - ``make sram-margin`` in runs 11 and 12: setup fails first at 11.38 (the u_cb3 read), and no factor down to 0 fails hold (u_tm0 ``din0[0]`` keeps +0.089 ns).
 
+
+Release 1.1 change
+------------------
+
+The read before write that H2 traced was taken up again as a fault of the RTL,
+since a four-state simulation of any system that contains the block stops on
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Five four-state testbench runs (``workload``, ``eq_fast``, ``eq_slow``, ``eq_phase``, ``backpressure``) stopped on an unknown symbol, because the first update steps read the step-size buffer before its first write.
+     - moderate
+     - The buffer is cleared by reset, which changes the kind of ten flip-flops and adds no cell. Release 1.1 carries it into the routed layout of release 1.0.1 by a functional ECO, with the ten cells swapped under their own names and their nets routed again.
+     - ``make check-symbols``: the eleven runs give the symbols of release 1.0.1 bit for bit. ``make check-fourstate-bench``: all eleven runs pass in four states with no listed miss. ``make gate-run``: ``eq_fast`` and ``workload`` pass in four states on the ECO netlist. The equivalence proof of the ECO netlist and the sign-off's frozen check in run 14.

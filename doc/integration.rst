@@ -227,10 +227,11 @@ register, so the estimate bears on paths inside the block and not on the port
 budgets.
 
 The margin of the estimate was measured on the signed-off layout with its
-extracted parasitics (``make sram-margin`` in run 12, the release run of
-1.0.1, whose layout is that of release 1.0). One factor scales the SRAM's own
-arcs, its read delay together with the setup or hold value at its inputs,
-where the sign-off derates the delay alone by 1.10 at ss and 0.90 at ff.
+extracted parasitics (``make sram-margin`` in run 14, the release run of 1.1,
+which gave the figures of run 12 on the layout of release 1.0.1). One factor
+scales the SRAM's own arcs, its read delay together with the setup or hold
+value at its inputs, where the sign-off derates the delay alone by 1.10 at ss
+and 0.90 at ff.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +253,94 @@ paths depend on the SRAM only through its setup and hold values (0.103 ns and
 of setup as signed off and +0.57 ns at the factor of 11.38. At ff a write path
 into u_tm0 would fail hold only if the SRAM's true hold time there were
 +0.09 ns or more.
+
+A factor on the read delay says little, because the typical view launches the
+read data 0.34 to 0.48 ns after the falling clock edge, far less than a macro
+of this size takes. ``make sram-margin`` therefore also gives the margin as
+time at ss. It finds the latest arrival of the read data after the falling edge
+at the SRAM clock pin, and the largest setup value at the write port, at which
+no path fails yet, sets that value on every such arc of the seven macros, and
+checks that the first path then fails 10 ps later on the same pin. The figures
+include the sign-off's derate of 1.10 on the SRAM's delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc at ss
+     - typical view, worst pin
+     - allowed
+     - first failing path
+   * - read data after the falling clock edge
+     - 0.437 ns (u_cb3 ``dout1[28]``)
+     - 4.515 ns
+     - u_cb3 ``dout1[28]`` into ``read_data[28]``
+   * - setup of the write port's inputs
+     - 0.103 ns (u_tm0 ``din0[17]``)
+     - 1.739 ns
+     - ``u_nlms0.term_i[0]`` into u_tm0 ``din0[17]``
+
+A read may thus take about 4.10 ns after the falling edge in the
+library's own terms before the first read path fails. Port 1's inputs do not
+bind; its worst, u_cb3 ``addr1[0]``, could take a setup value of 9.88 ns.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one thing in the function. The step-size buffer of the
+equalizer update is now cleared by reset, because the first update steps after
+power-up read it before any chip has written it ("Carluke-CEQ specification",
+section "Clocks, resets and scan"). No symbol changes, and every testbench run
+now passes in four-state simulation, so a four-state simulation of the modem
+sees no unknown from the block after reset.
+
+The change was made as a functional ECO on the routed layout of release 1.0.1,
+and the outline, floorplan, pins, power grid, clock trees and skew schedule are
+those of 1.0.1. Ten scan flip-flops (sky130_fd_sc_hd__sdfxtp_1) were replaced
+by the resettable kind (sky130_fd_sc_hd__sdfrtp_1) under their own names. Each
+stays in its scan chain and on its clock leaf, and its reset pin joins the
+nearest branch of the core reset tree that drives fewer than 20 loads, the
+flow's fanout limit. The new cells are 1.84 um wider, so
+each took the fillers beside it, and four moved by one or two sites along their
+row. Their nets were routed again and metal fill was drawn again around them.
+No timing repair was needed. The figures are in the table below, from the
+release run of 1.1 (run 14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - release 1.1 against 1.0.1
+   * - cells swapped
+     - ten registers, sky130_fd_sc_hd__sdfxtp_1 to sdfrtp_1 under their own names, four of them moved by 0.46 or 0.92 um along their row
+   * - cells added or removed
+     - none
+   * - filler cells
+     - 17 removed where the wider cells go, 6 placed in the gaps left beside them
+   * - nets with new connections
+     - four branches of the core reset tree (``net2130``, ``net2139``, ``net2140``, ``net2141``) take the ten reset pins, with at most 20 loads each
+   * - nets with new wires
+     - 38, the 32 nets of the ten cells and six nets beside them whose wires the router moved
+   * - metal fill shapes
+     - 86 of 622,443 removed and 169 added on met2 to met4
+   * - GDS area that differs (XOR)
+     - 1,254.67 um2 on 24 GDS layers, all inside a box of 229.86 x 257.54 um from (1131.67, 648.67) um; the base layers differ only within the 43 x 25 um that holds the ten cells
+
+Release 1.0.1 has no spare cells, and a resettable flip-flop is another base
+cell, so the change could not be made in metal alone and it changes the base
+layers (diffusion, poly and the local interconnect) under the ten cells.
+
+Of the hand-off views, the GDS, the netlists and the SPEF change with the ten
+cells and their nets. The LEF abstract is the same as in release 1.0.1, so a
+top that has placed and routed the block needs no change of its own. The
+Liberty area grows by 50 um2 and no timing figure moves by more than 2.9 ps
+(the minimum period of clk_core at tt). The SDC files at ss give a clk_core
+latency 0.1 ps lower, and those at tt and ff are unchanged.
+
+.. image:: ../runs/eco_region.png
+   :width: 600
+
+The picture shows in red where the GDS of release 1.1 differs from that of
+release 1.0.1, over the metal of release 1.1 in grey.
 
 Hand-off views
 --------------
@@ -313,13 +402,6 @@ project's own checks prove.
 - The convergence thresholds depend on the cell, and the reset values never
   stop the equalizer update (section "Configuration"). The value 620 comes
   from the reference model on the testbench channels only.
-- In four-state simulation the five testbench runs that start the equalizer
-  at acquisition stop on an unknown symbol. The update's step-size buffer is
-  read once before its first write, by steps whose error is zero, so no symbol
-  depends on it ("Carluke-CEQ specification", section "Clocks, resets and
-  scan"). These runs are kept as listed misses, and every testbench run from
-  two random start states of every register and SRAM word gives the same
-  symbols bit for bit.
 
 Layout figures
 --------------

@@ -613,7 +613,9 @@ release run 10 rebuilt exactly, by kind, from the hand-off report, beside the
    * - SRAMs
      - 7
 
-The 32,664 placed cells are 17% more than synthesis gave, and lie below the
+Release 1.1 keeps these instances, with ten registers of the resettable kind
+and 229,235 fillers (run 14). The 32,664 placed cells are 17% more than
+synthesis gave, and lie below the
 38,000 of the requirements' estimate because the planned size was corrected to
 what the function needs.
 
@@ -643,9 +645,12 @@ and the scan flops add 33,188 um2, which gives a core area of 3,604,966 um2,
 a core of 2,246.64 x 1,604.80 um, and with a 12 um margin around it a die of
 2,270.56 x 1,626.56 um (3,693,202 um2).
 The RTL was frozen at commit 3b7bec6, and the outline with it. A later change
-of the RTL needs a reason from a report, a review or a failing test. One has
-been made since, at commit 16e3486: ``cmd_ready`` leaves reset with the command
-parser (design review C4).
+of the RTL needs a reason from a report, a review or a failing test. Two have
+been made since. At commit 16e3486 ``cmd_ready`` leaves reset with the command
+parser (design review C4). At commit abd7d9f the update's step-size buffer is
+cleared by reset (design review E1), and release 1.1 carries this into the
+routed layout of release 1.0.1 by a functional ECO, so that the outline,
+floorplan and clock trees stay as they were.
 
 Each macro turns the port whose paths bind towards the band. The SRAM has its
 read port (dout1, clk1) on the top edge and its write port (din0, clk0,

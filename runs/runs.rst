@@ -118,6 +118,26 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 355,064 um2
      - 12_release.rst
+   * - 13
+     - 766de1e, then 0122e83
+     - functional ECO of release 1.0.1 to GDS, whole sign-off runs; SIGNOFF PASS on 0122e83 with ``--record``
+     - +0.92 ns
+     - 0
+     - +0.104 ns
+     - 0
+     - 0
+     - 355,114 um2
+     - 13_functional_eco.rst
+   * - 14
+     - 7a5423a, clean clone
+     - release run of 1.1: release 1.0.1 rebuilt, ECO, GDS, views, ``signoff run --release``, SIGNOFF PASS
+     - +0.92 ns
+     - 0
+     - +0.104 ns
+     - 0
+     - 0
+     - 355,114 um2
+     - 14_release.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
