@@ -160,6 +160,8 @@ own-check-tests: check-random-start-test gate-run-test
 	  python3 scripts/worst_paths.py tests/cases/worst_paths/truncated.tsv)
 	$(call expect_failure,view_files,tests/cases/views/machine_paths.expected,\
 	  python3 scripts/check_view_files.py tests/cases/views/machine_paths.sdc)
+	$(call expect_failure,power_report,tests/cases/power_report/bad.expected,\
+	  python3 scripts/power_report.py --signoff tests/cases/power_report/bad --out $(CHECKS)/tests/power_report.txt)
 
 # worst path of each kind in every mode, setup at ss and hold at ff, on the extracted layout
 WORST_PATH_MODES := func shift capture

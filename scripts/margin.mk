@@ -29,3 +29,12 @@ sram-margin: $(filter-out $(SRAM_LIB),$(FLOW_COMMON))
 	done; \
 	for log in $$failed; do grep '^Error' $$log || tail -3 $$log; echo "sram margin: $$log ends in an error"; done; \
 	exit $$status
+
+# power by kind and by unit, with the duty of each enable group and sram port, from the
+# per-instance power and activity of a sign-off run
+POWER_SIGNOFF ?= build/signoff/ceq
+POWER_TITLE ?= Power of the layout in $(POWER_SIGNOFF)
+.PHONY: power-report
+power-report:
+	@mkdir -p $(CHECKS)/power
+	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --out $(CHECKS)/power/power.txt --title "$(POWER_TITLE)"

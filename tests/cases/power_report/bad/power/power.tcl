@@ -1,0 +1,2 @@
+namespace eval ::so {}
+set ::so::libs [list "cells.lib" "macro0.lib"]
