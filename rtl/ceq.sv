@@ -78,6 +78,7 @@ module ceq #(
     .sample_clear (sample_clear),
     .overflow     (overflow),
     .code_pending (code_pending),
+    .test_enable  (scan_en),
     .sample_pop   (sample_pop),
     .cb_wr_en     (cb_wr_en),
     .cb_wr_addr   (cb_wr_addr),
@@ -110,47 +111,51 @@ module ceq #(
   logic [127:0] cb_rd_data;
 
   ceq_sram_256x32 u_cb0 (
-    .clk_write  (clk_core),
-    .write_en   (cb_wr_en[0]),
-    .write_addr (cb_wr_addr),
-    .write_data (cb_wr_data),
-    .clk_read   (clk_core),
-    .read_en    (cb_rd_en[0]),
-    .read_addr  (cb_rd_addr[7:0]),
-    .read_data  (cb_rd_data[31:0])
+    .clk_write   (clk_core),
+    .write_en    (cb_wr_en[0]),
+    .write_addr  (cb_wr_addr),
+    .write_data  (cb_wr_data),
+    .clk_read    (clk_core),
+    .read_en     (cb_rd_en[0]),
+    .read_addr   (cb_rd_addr[7:0]),
+    .test_enable (scan_en),
+    .read_data   (cb_rd_data[31:0])
   );
 
   ceq_sram_256x32 u_cb1 (
-    .clk_write  (clk_core),
-    .write_en   (cb_wr_en[1]),
-    .write_addr (cb_wr_addr),
-    .write_data (cb_wr_data),
-    .clk_read   (clk_core),
-    .read_en    (cb_rd_en[1]),
-    .read_addr  (cb_rd_addr[15:8]),
-    .read_data  (cb_rd_data[63:32])
+    .clk_write   (clk_core),
+    .write_en    (cb_wr_en[1]),
+    .write_addr  (cb_wr_addr),
+    .write_data  (cb_wr_data),
+    .clk_read    (clk_core),
+    .read_en     (cb_rd_en[1]),
+    .read_addr   (cb_rd_addr[15:8]),
+    .test_enable (scan_en),
+    .read_data   (cb_rd_data[63:32])
   );
 
   ceq_sram_256x32 u_cb2 (
-    .clk_write  (clk_core),
-    .write_en   (cb_wr_en[2]),
-    .write_addr (cb_wr_addr),
-    .write_data (cb_wr_data),
-    .clk_read   (clk_core),
-    .read_en    (cb_rd_en[2]),
-    .read_addr  (cb_rd_addr[23:16]),
-    .read_data  (cb_rd_data[95:64])
+    .clk_write   (clk_core),
+    .write_en    (cb_wr_en[2]),
+    .write_addr  (cb_wr_addr),
+    .write_data  (cb_wr_data),
+    .clk_read    (clk_core),
+    .read_en     (cb_rd_en[2]),
+    .read_addr   (cb_rd_addr[23:16]),
+    .test_enable (scan_en),
+    .read_data   (cb_rd_data[95:64])
   );
 
   ceq_sram_256x32 u_cb3 (
-    .clk_write  (clk_core),
-    .write_en   (cb_wr_en[3]),
-    .write_addr (cb_wr_addr),
-    .write_data (cb_wr_data),
-    .clk_read   (clk_core),
-    .read_en    (cb_rd_en[3]),
-    .read_addr  (cb_rd_addr[31:24]),
-    .read_data  (cb_rd_data[127:96])
+    .clk_write   (clk_core),
+    .write_en    (cb_wr_en[3]),
+    .write_addr  (cb_wr_addr),
+    .write_data  (cb_wr_data),
+    .clk_read    (clk_core),
+    .read_en     (cb_rd_en[3]),
+    .read_addr   (cb_rd_addr[31:24]),
+    .test_enable (scan_en),
+    .read_data   (cb_rd_data[127:96])
   );
 
   // searcher and delay profile
@@ -224,14 +229,15 @@ module ceq #(
   );
 
   ceq_sram_256x32 u_dp (
-    .clk_write  (clk_core),
-    .write_en   (dp_wr_en),
-    .write_addr (dp_wr_addr),
-    .write_data (dp_wr_data),
-    .clk_read   (clk_core),
-    .read_en    (dp_rd_en),
-    .read_addr  (dp_rd_addr),
-    .read_data  (dp_rd_data)
+    .clk_write   (clk_core),
+    .write_en    (dp_wr_en),
+    .write_addr  (dp_wr_addr),
+    .write_data  (dp_wr_data),
+    .clk_read    (clk_core),
+    .read_en     (dp_rd_en),
+    .read_addr   (dp_rd_addr),
+    .test_enable (scan_en),
+    .read_data   (dp_rd_data)
   );
 
   // chip filter and tap memories
@@ -315,25 +321,27 @@ module ceq #(
   );
 
   ceq_sram_256x32 u_tm0 (
-    .clk_write  (clk_core),
-    .write_en   (tm0_wr_en),
-    .write_addr (tm0_wr_addr),
-    .write_data (tm0_wr_data),
-    .clk_read   (clk_core),
-    .read_en    (tm_rd_en),
-    .read_addr  (tm_rd_addr),
-    .read_data  (tm0_rd_data)
+    .clk_write   (clk_core),
+    .write_en    (tm0_wr_en),
+    .write_addr  (tm0_wr_addr),
+    .write_data  (tm0_wr_data),
+    .clk_read    (clk_core),
+    .read_en     (tm_rd_en),
+    .read_addr   (tm_rd_addr),
+    .test_enable (scan_en),
+    .read_data   (tm0_rd_data)
   );
 
   ceq_sram_256x32 u_tm1 (
-    .clk_write  (clk_core),
-    .write_en   (tm1_wr_en),
-    .write_addr (tm1_wr_addr),
-    .write_data (tm1_wr_data),
-    .clk_read   (clk_core),
-    .read_en    (tm_rd_en),
-    .read_addr  (tm_rd_addr),
-    .read_data  (tm1_rd_data)
+    .clk_write   (clk_core),
+    .write_en    (tm1_wr_en),
+    .write_addr  (tm1_wr_addr),
+    .write_data  (tm1_wr_data),
+    .clk_read    (clk_core),
+    .read_en     (tm_rd_en),
+    .read_addr   (tm_rd_addr),
+    .test_enable (scan_en),
+    .read_data   (tm1_rd_data)
   );
 
   // despreader and output
@@ -363,6 +371,7 @@ module ceq #(
     .code_ovsf          (code_ovsf),
     .rake_shift         (rake_shift),
     .eq_shift           (eq_shift),
+    .test_enable        (scan_en),
     .sym_valid          (desp_valid),
     .sym_i              (desp_i),
     .sym_q              (desp_q),
@@ -382,6 +391,7 @@ module ceq #(
     .status_valid (status_valid),
     .status_data  (status_data),
     .sym_ready    (sym_ready),
+    .test_enable  (scan_en),
     .room         (room),
     .status_taken (status_taken),
     .sym_i        (sym_i),
@@ -409,6 +419,7 @@ module ceq #(
     .slot_error         (slot_error),
     .active_code_enable (active_code_enable),
     .status_taken       (status_taken),
+    .test_enable        (scan_en),
     .cmd_ready          (cmd_ready),
     .scr_x_init         (scr_x_init),
     .code_enable        (code_enable),

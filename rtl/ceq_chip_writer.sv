@@ -6,6 +6,7 @@ module ceq_chip_writer (
   input  logic        sample_clear,
   input  logic        overflow,
   input  logic        code_pending,
+  input  logic        test_enable,
   output logic        sample_pop,
   output logic [3:0]  cb_wr_en,
   output logic [7:0]  cb_wr_addr,
@@ -73,12 +74,20 @@ module ceq_chip_writer (
 
   // word packing
   logic [15:0] even_sample;
+  logic        pack_clk;
 
-  always_ff @(posedge clk) begin
-    if (sample_pop && !odd) begin
+  ceq_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (sample_pop),
+    .test_enable (test_enable),
+    .gated_clk   (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    if (!odd) begin
       even_sample <= sample_data[15:0];
     end
-    if (sample_pop && running && odd) begin
+    if (running && odd) begin
       cb_wr_addr <= wr_count[9:2];
       cb_wr_data <= {even_sample, sample_data[15:0]};
     end

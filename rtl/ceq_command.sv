@@ -16,6 +16,7 @@ module ceq_command (
   input  logic [15:0] slot_error,
   input  logic [14:0] active_code_enable,
   input  logic        status_taken,
+  input  logic        test_enable,
   output logic        cmd_ready,
   output logic [17:0] scr_x_init,
   output logic [14:0] code_enable,
@@ -160,17 +161,27 @@ module ceq_command (
 
   assign collect = payload && !packet_bad;
 
-  always_ff @(posedge clk) begin
-    if (collect && packet_type == TYPE_CODE) begin
+  // packet words are clocked in only as they arrive
+  logic collect_clk;
+
+  ceq_clock_gate u_collect_gate (
+    .clk         (clk),
+    .enable      (collect),
+    .test_enable (test_enable),
+    .gated_clk   (collect_clk)
+  );
+
+  always_ff @(posedge collect_clk) begin
+    if (packet_type == TYPE_CODE) begin
       code_word <= cmd_data[12:0];
     end
     for (int c = 0; c < 15; c++) begin
-      if (collect && packet_type == TYPE_SET && set_index == 4'(c)) begin
+      if (packet_type == TYPE_SET && set_index == 4'(c)) begin
         set_enable[c] <= cmd_data[15];
         set_ovsf[4*c +: 4] <= cmd_data[3:0];
       end
     end
-    if (collect && packet_type == TYPE_THRESHOLDS) begin
+    if (packet_type == TYPE_THRESHOLDS) begin
       threshold_word[threshold_index] <= cmd_data;
     end
   end
@@ -188,7 +199,21 @@ module ceq_command (
   end
 
   // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic forced_write;
+  logic config_clk;
+
+  assign forced_write = header && word_type == TYPE_FORCED && header_ok;
+
+  // the gate stays open in reset, so that simulation sees the reset on a clock edge
+  // where the reset input holds no edge of its own
+  ceq_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (!rst_n || apply_set || apply_thresholds || forced_write),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_enable <= 15'h7fff;
       code_ovsf <= 60'hfedcba987654321;
@@ -217,7 +242,7 @@ module ceq_command (
         conv_thr <= threshold_word[3];
         restart_thr <= threshold_word[4];
       end
-      if (header && word_type == TYPE_FORCED && header_ok) begin
+      if (forced_write) begin
         forced_mode <= argument[1:0];
       end
     end

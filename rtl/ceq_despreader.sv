@@ -17,6 +17,7 @@ module ceq_despreader (
   input  logic [59:0] code_ovsf,
   input  logic [3:0]  rake_shift,
   input  logic [3:0]  eq_shift,
+  input  logic        test_enable,
   output logic        sym_valid,
   output logic [20:0] sym_i,
   output logic [20:0] sym_q,
@@ -30,13 +31,23 @@ module ceq_despreader (
   logic [3:0]  active_rake_shift;
   logic [3:0]  active_eq_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic slot_clk;
+
+  // open in reset, as the command unit's configuration gate
+  ceq_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (chip_valid && chip_slot_start)),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_code_enable <= 15'h7fff;
       active_ovsf <= 60'hfedcba987654321;
       active_rake_shift <= 4'd6;
       active_eq_shift <= 4'd6;
-    end else if (chip_valid && chip_slot_start) begin
+    end else begin
       active_code_enable <= code_enable;
       active_ovsf <= code_ovsf;
       active_rake_shift <= rake_shift;
@@ -64,14 +75,21 @@ module ceq_despreader (
   assign rotated_i = flip ? y_i - y_q : y_i + y_q;
   assign rotated_q = flip ? y_q + y_i : y_q - y_i;
 
-  always_ff @(posedge clk) begin
-    if (chip_valid) begin
-      chip_rot_i <= rotated_i;
-      chip_rot_q <= rotated_q;
-      chip_negate <= chip_s_i;
-      chip_phase <= chip_index[3:0];
-      chip_eq <= chip_mode;
-    end
+  logic chip_clk;
+
+  ceq_clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (chip_valid),
+    .test_enable (test_enable),
+    .gated_clk   (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk) begin
+    chip_rot_i <= rotated_i;
+    chip_rot_q <= rotated_q;
+    chip_negate <= chip_s_i;
+    chip_phase <= chip_index[3:0];
+    chip_eq <= chip_mode;
   end
 
   // codes still to update for the current chip
@@ -147,11 +165,27 @@ module ceq_despreader (
   assign sum_i = step_base_i + step_term_i;
   assign sum_q = step_base_q + step_term_q;
 
-  always_ff @(posedge clk) begin
-    if (step_valid) begin
-      acc_i[step_code] <= sum_i;
-      acc_q[step_code] <= sum_q;
+  // each code's accumulator is clocked only when its step is written, and is a register of
+  // its own so that no memory with several write clocks is inferred
+  for (genvar code = 0; code < 15; code++) begin : g_acc
+    logic        acc_clk;
+    logic [20:0] row_i;
+    logic [20:0] row_q;
+
+    ceq_clock_gate u_acc_gate (
+      .clk         (clk),
+      .enable      (step_valid && step_code == 4'(code)),
+      .test_enable (test_enable),
+      .gated_clk   (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      row_i <= sum_i;
+      row_q <= sum_q;
     end
+
+    assign acc_i[code] = row_i;
+    assign acc_q[code] = row_q;
   end
 
   // symbol burst after the last chip
@@ -167,13 +201,20 @@ module ceq_despreader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_valid && last_chip) begin
-      sym_i <= sum_i;
-      sym_q <= sum_q;
-      sym_code <= step_code;
-      sym_shift <= chip_eq ? active_eq_shift : active_rake_shift;
-    end
+  logic sym_clk;
+
+  ceq_clock_gate u_sym_gate (
+    .clk         (clk),
+    .enable      (step_valid && last_chip),
+    .test_enable (test_enable),
+    .gated_clk   (sym_clk)
+  );
+
+  always_ff @(posedge sym_clk) begin
+    sym_i <= sum_i;
+    sym_q <= sum_q;
+    sym_code <= step_code;
+    sym_shift <= chip_eq ? active_eq_shift : active_rake_shift;
   end
 
 endmodule

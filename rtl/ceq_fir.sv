@@ -251,8 +251,18 @@ module ceq_fir #(
   logic [17:0] scrambler_y;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // the scrambling code moves once a chip, and is open in reset for the reset values
+  logic scrambler_clk;
+
+  ceq_clock_gate u_scrambler_gate (
+    .clk         (clk),
+    .enable      (!rst_n || scrambler_load || scrambler_step),
+    .test_enable (scan_en),
+    .gated_clk   (scrambler_clk)
+  );
+
   ceq_scrambler u_scrambler (
-    .clk     (clk),
+    .clk     (scrambler_clk),
     .rst_n   (rst_n),
     .load    (scrambler_load),
     .load_x  (scr_x_init),
@@ -507,12 +517,19 @@ module ceq_fir #(
 
   logic [20:0] window_power;
 
-  always_ff @(posedge filter_clk) begin
-    if (chip_done) begin
-      chip_i <= chip_scale(acc0_i, acc1_i);
-      chip_q <= chip_scale(acc0_q, acc1_q);
-      window_power <= {1'b0, power0} + {1'b0, power1};
-    end
+  logic done_clk;
+
+  ceq_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (filter_busy && chip_done),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    chip_i <= chip_scale(acc0_i, acc1_i);
+    chip_q <= chip_scale(acc0_q, acc1_q);
+    window_power <= {1'b0, power0} + {1'b0, power1};
   end
 
   // error against the pilot chip, and the step size
@@ -572,10 +589,22 @@ module ceq_fir #(
   logic [23:0] error_buffer [2];
   logic [4:0]  shift_buffer [2];
 
-  always_ff @(posedge filter_clk) begin
-    if (chip_valid) begin
-      error_buffer[chip_index[0]] <= {error_scale(reference_i, chip_i), error_scale(reference_q, chip_q)};
+  for (genvar parity = 0; parity < 2; parity++) begin : g_error
+    logic        error_clk;
+    logic [23:0] word;
+
+    ceq_clock_gate u_error_gate (
+      .clk         (clk),
+      .enable      (filter_busy && chip_valid && chip_index[0] == 1'(parity)),
+      .test_enable (scan_en),
+      .gated_clk   (error_clk)
+    );
+
+    always_ff @(posedge error_clk) begin
+      word <= {error_scale(reference_i, chip_i), error_scale(reference_q, chip_q)};
     end
+
+    assign error_buffer[parity] = word;
   end
 
   // The first update steps after power-up can read the step size before any
@@ -614,7 +643,16 @@ module ceq_fir #(
     square_scaled <= 16'((square_sum + square_carry) >> 8);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sum_clk;
+
+  ceq_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (!rst_n || restart || e3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_sum <= '0;
     end else if (restart) begin

@@ -9,6 +9,7 @@ module ceq_output (
   input  logic        status_valid,
   input  logic [15:0] status_data,
   input  logic        sym_ready,
+  input  logic        test_enable,
   output logic        room,
   output logic        status_taken,
   output logic [7:0]  sym_i,
@@ -46,10 +47,23 @@ module ceq_output (
   assign pop_status = !skid_valid && offer_status;
   assign count_next = count + 5'(sym_in_valid) - 5'(pop_symbol);
 
-  always_ff @(posedge clk) begin
-    if (sym_in_valid) begin
-      queue[write_ptr] <= {sym_in_code, scale(sym_in_i, sym_in_shift), scale(sym_in_q, sym_in_shift)};
+  // each entry is clocked only when a symbol is written to it
+  for (genvar entry = 0; entry < 16; entry++) begin : g_queue
+    logic        entry_clk;
+    logic [19:0] word;
+
+    ceq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (sym_in_valid && write_ptr == 4'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {sym_in_code, scale(sym_in_i, sym_in_shift), scale(sym_in_q, sym_in_shift)};
     end
+
+    assign queue[entry] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -209,9 +209,19 @@ module ceq_searcher (
     end
   end
 
+  // the tracking code moves once a word, and is open in reset for the reset values
+  logic track_clk;
+
+  ceq_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (!rst_n || word_written),
+    .test_enable (scan_en),
+    .gated_clk   (track_clk)
+  );
+
   /* verilator lint_off PINCONNECTEMPTY */
   ceq_scrambler u_track_code (
-    .clk     (clk),
+    .clk     (track_clk),
     .rst_n   (rst_n),
     .load    (word_written && first_of_frame),
     .load_x  (scr_x_init),
@@ -225,11 +235,18 @@ module ceq_searcher (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // the code still holds chip c0 when word c0 + 1 arrives
-  always_ff @(posedge clk) begin
-    if (word_written && wr_count[7:0] == 8'd2) begin
-      saved_x[track_block[0]] <= track_x;
-      saved_y[track_block[0]] <= track_y;
-    end
+  logic save_clk;
+
+  ceq_clock_gate u_save_gate (
+    .clk         (clk),
+    .enable      (word_written && wr_count[7:0] == 8'd2),
+    .test_enable (scan_en),
+    .gated_clk   (save_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
+    saved_x[track_block[0]] <= track_x;
+    saved_y[track_block[0]] <= track_y;
   end
 
   // clock gate
