@@ -29,7 +29,7 @@ define run_equivalence
 	$(SYNTHESIS) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
 	  --findings $$folder/in/ref.findings -o $$folder/in/ref.v $(RTL_FILES) > $$folder/ref.log 2>&1 \
 	  || { tail -20 $$folder/ref.log; exit 1; }; \
-	cp $(1) $$folder/in/net.v; \
+	cp $(1) $$folder/in/net.v; rm -rf $$folder/in/hints; cp -r $(B)/synth.hints $$folder/in/hints; \
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|g' -e "s|@SRAM_LIB@|$$(realpath $(SRAM_LIB))|g" \
 	  tools/eqcheck.yaml > $$folder/job.yaml; \
 	cd $$folder; $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }; \

@@ -3,7 +3,7 @@
 
 # clock trees with a bound on skew, which the builder would otherwise spend on timing
 proc clock_trees {max_skew} {
-  clock_tree_synthesis -max_skew $max_skew
+  clock_tree_synthesis -max_skew $max_skew -clone_clock_gates
 }
 
 # repair on the routed database, with extraction and incremental routing each round;

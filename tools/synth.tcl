@@ -20,9 +20,14 @@ set_register_policy keep
 set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+
+# enables of four bits or more become clock gates, whose test enable the scan swap joins
+# to scan_en
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 4
 synthesize -stages $out_dir/synth.stages
 report_results
 report_cell_usage -flat
 
 write_netlist $out_dir/synth.v
 write_register_record $out_dir/synth.registers.tsv
+write_hints $out_dir/synth.hints
