@@ -80,7 +80,7 @@ $(B)/place_global.key: $(B)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW
 $(B)/5_1_global.odb: $(B)/place_global.key
 	$(call run_layout,place,5_1_global,PLACE_PART=global)
 
-$(B)/place.key: $(B)/5_1_global.odb flow/place.tcl $(FLOW_COMMON) FORCE
+$(B)/place.key: $(B)/5_1_global.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
 	$(call key)
 $(B)/5_place.odb: $(B)/place.key
 	$(call run_layout,place,5_place,PLACE_PART=detail)

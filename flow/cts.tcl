@@ -74,6 +74,7 @@ report_clock_figures {clk_core clk_smp} [scheduled_registers]
 lift_case_analysis
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $setup_margin
 reread_constraints
 set cells_before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 repair_timing -hold -hold_margin $hold_margin

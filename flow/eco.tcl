@@ -12,7 +12,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # misses left on the extracted wires, then hold once the case analysis stands again
 set cells_before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
-routed_repair setup 0
+routed_repair setup $setup_guard
 reread_constraints
 extract_scenes 8_eco.setup
 if {[worst_slack min] < 0} {

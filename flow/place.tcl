@@ -17,6 +17,7 @@ if {$::env(PLACE_PART) eq "global"} {
 } else {
   open_stage 5_1_global
   read_constraints
+  source $::env(FLOW_DIR)/spares.tcl
 
   # repair
   set_dont_use $dont_use

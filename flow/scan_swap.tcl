@@ -38,4 +38,31 @@ foreach inst [$block getInsts] {
 puts "scan swap: $swapped flip-flops"
 dict for {twin count} $kinds { puts [format "  %6d %s" $count $twin] }
 
+# test enable of the clock gates
+# synthesis ties the test enable of the gates that it infers low, so shift would leave
+# their registers unclocked
+set opened 0
+foreach inst [$block getInsts] {
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} continue
+  set term [$inst findITerm SCE]
+  set net [$term getNet]
+  if {$net eq $scan_enable} continue
+  $term disconnect
+  $term connect $scan_enable
+  incr opened
+  # a tie cell left with no load goes
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set tie [[lindex [$net getITerms] 0] getInst]
+  set used 0
+  foreach pin [$tie getITerms] {
+    if {[$pin getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} { set used 1 }
+  }
+  if {!$used && [regexp {__conb_} [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+set gates [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {__sdlclkp_}]]
+puts "clock gates: $gates, $opened test enables joined to scan_en"
+
 save_stage 3_scan

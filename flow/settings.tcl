@@ -72,7 +72,10 @@ set strap_offset 13.6
 set clock_max_skew 0.3
 set clock_match_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_match_tolerance 0.1
-set setup_margin 0.1
+# every path class keeps 0.5 ns of setup at ss, so repair aims 0.1 ns past that, and
+# power recovery sizes down only where that much stays
+set setup_guard 0.5
+set setup_margin 0.6
 set hold_margin 0.15
 set hold_pad_cell sky130_fd_sc_hd__dlygate4sd1_1
 # registers of the delayed-lms loop, from the tap read to the write-back sum
@@ -104,3 +107,13 @@ set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set place_density 0.60
 set place_padding 1
 set max_fanout 20
+
+# spare cells
+# clusters spread over the standard-cell area for metal-only changes, about 1% of the
+# logic cells, each on its own tie cell
+set spare_clusters 12
+set spare_mix {
+  sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__buf_2 2 sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2
+  sky130_fd_sc_hd__and2_2 2 sky130_fd_sc_hd__or2_2 2 sky130_fd_sc_hd__xor2_2 2 sky130_fd_sc_hd__mux2_2 2
+  sky130_fd_sc_hd__a21oi_2 2 sky130_fd_sc_hd__o21ai_2 2 sky130_fd_sc_hd__sdfrtp_1 2
+}

@@ -4,17 +4,18 @@ design = "design.json"
 # eco: release 1.1, the functional ECO of release 1.0.1's routed layout; flow: the whole
 # flow from the RTL
 [vars]
-layout = "eco"
+layout = "flow"
+build = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # the layout reads a copy of the kit's lef with antenna gate areas on the inputs
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[mode]]
