@@ -1,8 +1,6 @@
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/flow
 THREADS ?= 8
-# eco builds release 1.1 from the routed layout of release 1.0.1; flow runs every stage
-LAYOUT_PATH ?= eco
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
@@ -157,56 +155,10 @@ $(B)/route.key: $(B)/7_1_global.odb flow/route.tcl $(LATE_COMMON) $(FLOW_COMMON)
 $(B)/7_route.odb: $(B)/route.key
 	$(call run_layout,route,7_route,ROUTE_PART=detail)
 
-ifeq ($(LAYOUT_PATH),flow)
 $(B)/eco.key: $(B)/7_route.odb flow/eco.tcl $(LATE_COMMON) $(FLOW_COMMON) FORCE
 	$(call key)
 $(B)/8_eco.odb: $(B)/eco.key
 	$(call run_layout,eco,8_eco)
-else ifeq ($(LAYOUT_PATH),eco)
-# release 1.1 is the routed layout of release 1.0.1 with a functional ECO: the released
-# layout is rebuilt from its own RTL and must equal it byte for byte before it is patched
-BASE_RELEASE := releases/1.0.1
-BASE_DIR := build/base
-BASE := $(abspath $(BASE_DIR))
-
-.PHONY: base-layout
-base-layout:
-	@$(MAKE) --no-print-directory gds DESIGN_JSON=$(BASE_RELEASE)/design.json BUILD_DIR=$(BASE_DIR) LAYOUT_PATH=flow
-$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.gds $(BASE)/synth.v: base-layout
-
-$(B)/eco_patch.tcl: $(BASE)/synth.v $(B)/synth.v $(BASE)/final.def scripts/eco_patch.py flow/settings.tcl
-	@echo "$$(cat $(BASE_RELEASE)/final.def.sha256)  $(BASE)/final.def" | sha256sum --check --quiet \
-	  || { echo "$(BASE)/final.def is not the DEF of release 1.0.1"; exit 1; }
-	@echo "base: $(BASE_DIR)/final.def has the sha256 of release 1.0.1's, $$(cut -c1-16 $(BASE_RELEASE)/final.def.sha256)"
-	python3 scripts/eco_patch.py --released-synthesis $(BASE)/synth.v --new-synthesis $(B)/synth.v \
-	  --layout $(BASE)/final.def --settings flow/settings.tcl --out $@.new > $(B)/eco_patch.log \
-	  || { cat $(B)/eco_patch.log; exit 1; }
-	@tail -1 $(B)/eco_patch.log
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(B)/functional_eco.key: $(BASE)/final.odb $(B)/eco_patch.tcl flow/functional_eco.tcl $(LATE_COMMON) $(FLOW_COMMON) FORCE
-	$(call key)
-$(B)/8_eco.odb: $(B)/functional_eco.key
-	@echo "$$(cat $(BASE_RELEASE)/final.def.sha256)  $(BASE)/final.def" | sha256sum --check --quiet \
-	  || { echo "$(BASE)/final.def is not the DEF of release 1.0.1"; exit 1; }
-	$(call run_layout,functional_eco,8_eco,ECO_BASE=$(BASE)/final.odb ECO_PATCH=$(B)/eco_patch.tcl)
-
-# what the ECO changed against release 1.0.1, and the equivalence of the patched netlist
-.PHONY: eco-report eco-equivalence
-eco-report: $(B)/final.gds $(BASE)/final.gds scripts/eco_report.py scripts/gds_xor.py
-	@mkdir -p $(B)/eco
-	python3 scripts/eco_report.py --before $(BASE)/final.def --after $(B)/final.def --out $(B)/eco/changes.txt
-	klayout -zz -r scripts/gds_xor.py -rd before=$(BASE)/final.gds -rd after=$(B)/final.gds \
-	  -rd report=$(B)/eco/xor.txt -rd image=$(B)/eco/region.png > $(B)/eco/xor.log 2>&1 || { tail -20 $(B)/eco/xor.log; exit 1; }
-	@cat $(B)/eco/xor.txt
-
-eco-equivalence: $(B)/final.odb
-	$(call run_layout,check,final_check,CHECK_STAGE=final CHECK_SDC=$(SDC_FUNC) CHECK_LEGAL=1 \
-	  CHECK_NETLIST=$(B)/final.func.v)
-	$(call run_equivalence,$(B)/final.func.v,final)
-else
-$(error LAYOUT_PATH is eco (release 1.1 from release 1.0.1) or flow (the whole flow from the RTL))
-endif
 
 $(B)/finish.key: $(B)/8_eco.odb flow/finish.tcl $(LATE_COMMON) $(FLOW_COMMON) FORCE
 	$(call key)
@@ -237,8 +189,6 @@ include scripts/handoff.mk
 include scripts/margin.mk
 # a release run adds --release: SIGNOFF_FLAGS="--release --record"
 SIGNOFF_FLAGS ?= --record
-# the ECO path also proves its netlist against the RTL and reports what changed
-SIGNOFF_EXTRA := $(if $(filter eco,$(LAYOUT_PATH)),eco-equivalence eco-report)
 signoff: $(B)/final.gds
-	@status=0; signoff run signoff/ceq.toml -D layout=$(LAYOUT_PATH) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks $(SIGNOFF_EXTRA) || status=1; exit $$status
+	@status=0; signoff run signoff/ceq.toml -D build=$(BUILD_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; exit $$status

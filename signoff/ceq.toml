@@ -1,10 +1,7 @@
-include = ["signoff/ceq.limits.toml", "signoff/layout_$layout.toml"]
+include = ["signoff/ceq.limits.toml"]
 design = "design.json"
 
-# eco: release 1.1, the functional ECO of release 1.0.1's routed layout; flow: the whole
-# flow from the RTL
 [vars]
-layout = "flow"
 build = "build/flow"
 
 [files]

@@ -1,1 +1,0 @@
-# the whole flow from the RTL starts from nothing, so nothing is frozen
