@@ -49,7 +49,8 @@
   "bench": {
     "top": "ceq_tb",
     "files": [
-      "tb/ceq_tb.sv"
+      "tb/ceq_tb.sv",
+      "tb/ceq_gating_checks.sv"
     ],
     "inc": [],
     "data": [

@@ -10,6 +10,7 @@ import sys
 CHAINS = 8
 SCAN_FLOP = re.compile(r"__s(e)?df\w+$")
 PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap)_")
+SPARE = re.compile(r"spare_\d+_")
 
 
 class CheckError(Exception):
@@ -21,10 +22,10 @@ def used_cells(netlist):
         text = handle.read()
     if not re.search(r"^\s*module\s+ceq\b", text, re.M):
         raise CheckError(f"{netlist} has no module ceq")
-    masters = re.findall(r"^\s*(sky130_\w+)\s+\S+\s*\(", text, re.M)
-    if not masters:
+    cells = re.findall(r"^\s*(sky130_\w+)\s+(\S+)\s*\(", text, re.M)
+    if not cells:
         raise CheckError(f"{netlist} instantiates no cells")
-    return masters
+    return cells
 
 
 def module_names(path):
@@ -55,8 +56,11 @@ def main():
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
     try:
-        masters = used_cells(arguments.netlist)
-        flops = sum(1 for master in masters if SCAN_FLOP.search(master))
+        cells = used_cells(arguments.netlist)
+        masters = [master for master, _ in cells]
+        # spare flip-flops have their inputs tied and stay off the chains
+        spares = sum(1 for master, name in cells if SCAN_FLOP.search(master) and SPARE.match(name.lstrip("\\")))
+        flops = sum(1 for master in masters if SCAN_FLOP.search(master)) - spares
         own = set().union(*(module_names(path) for path in arguments.models))
 
         # functional models of the other cells from the slow library
@@ -106,7 +110,8 @@ def main():
         print(f"pending row: {row}")
     shown = " ".join(str(lengths.get(chain, "-")) for chain in range(CHAINS))
     verdict = "FAIL" if rows else "PASS"
-    print(f"check_scan: {verdict}, chain lengths {shown} ({sum(lengths.values())} of {flops} scan flops), {arguments.netlist}")
+    print(f"check_scan: {verdict}, chain lengths {shown} ({sum(lengths.values())} of {flops} scan flops, "
+          f"{spares} spare flops left off), {arguments.netlist}")
     return 1 if rows else 0
 
 

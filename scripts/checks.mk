@@ -135,7 +135,25 @@ endef
 
 BAD_ARRIVALS := --arrivals ss tests/cases/clocks/ss.tsv --arrivals ff tests/cases/clocks/ff.tsv
 
-own-check-tests: check-random-start-test gate-run-test
+# the clock gating checks of the testbench must stop a run whose sram read clock runs
+# free, and one whose write clock stops without deselecting the port
+GATING_SOURCES = tb/models/*.v $(1) $(filter-out rtl/ceq_sram_256x32.sv,$(RTL_FILES)) $(call json_path,bench files)
+
+define gating_case
+	@mkdir -p $(CHECKS)/tests/gating_$(1)
+	@verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(call json_path,bench top) --Mdir $(CHECKS)/tests/gating_$(1)/obj -o bench \
+	  $(call GATING_SOURCES,tests/cases/gating/bad_$(1).sv) \
+	  > $(CHECKS)/tests/gating_$(1)/build.log 2>&1 || { tail -20 $(CHECKS)/tests/gating_$(1)/build.log; exit 1; }
+	$(call expect_failure,gating_$(1),tests/cases/gating/bad_$(1).expected,\
+	  $(CHECKS)/tests/gating_$(1)/obj/bench +test=commands +period_ns=$(BENCH_PERIOD))
+endef
+
+gating-check-test:
+	$(call gating_case,read)
+	$(call gating_case,write)
+
+own-check-tests: check-random-start-test gate-run-test gating-check-test
 	$(call expect_failure,utilization,tests/cases/utilization/bad.expected,\
 	  python3 scripts/check_utilization.py --def tests/cases/utilization/bad.def --settings flow/settings.tcl)
 	$(call expect_failure,hold_buffers,tests/cases/hold/bad.expected,\
@@ -158,8 +176,12 @@ own-check-tests: check-random-start-test gate-run-test
 	  --misses tests/cases/fourstate/misses/listed.tsv)
 	$(call expect_failure,worst_paths,tests/cases/worst_paths/truncated.expected,\
 	  python3 scripts/worst_paths.py tests/cases/worst_paths/truncated.tsv)
+	$(call expect_failure,worst_paths_guard,tests/cases/worst_paths/guard.expected,\
+	  python3 scripts/worst_paths.py --setup-guard 0.5 tests/cases/worst_paths/guard.tsv)
 	$(call expect_failure,view_files,tests/cases/views/machine_paths.expected,\
 	  python3 scripts/check_view_files.py tests/cases/views/machine_paths.sdc)
+	$(call expect_failure,spares,tests/cases/spares/bad.expected,\
+	  python3 scripts/spare_report.py --def tests/cases/spares/bad.def)
 	$(call expect_failure,power_report,tests/cases/power_report/bad.expected,\
 	  python3 scripts/power_report.py --signoff tests/cases/power_report/bad --out $(CHECKS)/tests/power_report.txt)
 
@@ -178,5 +200,7 @@ $(WORST_PATH_TABLES): $(CHECKS)/worst_paths/%.tsv: $(CHECKS)/worst_paths/paths.k
 	  OUT=$@ openroad -threads 2 -exit -no_init scripts/worst_paths.tcl > $(CHECKS)/worst_paths/$*.log 2>&1 \
 	  || { tail -20 $(CHECKS)/worst_paths/$*.log; rm -f $@; exit 1; }
 
+# no setup slack of any kind at ss may fall under the guard that the power work keeps
+SETUP_GUARD ?= 0.5
 worst-paths: $(WORST_PATH_TABLES)
-	@python3 scripts/worst_paths.py $^
+	@python3 scripts/worst_paths.py --setup-guard $(SETUP_GUARD) $^

@@ -38,3 +38,18 @@ POWER_TITLE ?= Power of the layout in $(POWER_SIGNOFF)
 power-report:
 	@mkdir -p $(CHECKS)/power
 	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --out $(CHECKS)/power/power.txt --title "$(POWER_TITLE)"
+
+# spare cells by cluster, with their leakage from the sign-off run
+SPARE_CLUSTERS := $(shell sed -n 's/^set spare_clusters //p' flow/settings.tcl)
+.PHONY: spare-report
+spare-report:
+	@mkdir -p $(CHECKS)/spares
+	python3 scripts/spare_report.py --def $(CHECK_DEF) --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	  --least $(SPARE_CLUSTERS) > $(CHECKS)/spares/spares.txt || { cat $(CHECKS)/spares/spares.txt; exit 1; }
+	@cat $(CHECKS)/spares/spares.txt
+
+# the layout with its clock gates and spare clusters marked
+runs/marked.png: $(B)/final.gds $(B)/final.def scripts/marked_image.py
+	klayout -zz -r scripts/marked_image.py -rd gds=$(B)/final.gds -rd def_file=$(B)/final.def -rd image=$@ \
+	  > $(B)/marked.log 2>&1 || { tail -20 $(B)/marked.log; exit 1; }
+	@tail -1 $(B)/marked.log

@@ -4,7 +4,8 @@
 import argparse
 import sys
 
-KINDS = ("all", "register_to_register", "register_to_output", "input_to_register", "scan")
+KINDS = ("all", "register_to_register", "into_sram", "out_of_sram", "clock_gating", "register_to_output",
+         "input_to_register", "scan")
 
 
 def read(path):
@@ -27,12 +28,14 @@ def read(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tables", nargs="+")
+    parser.add_argument("--setup-guard", type=float, default=None, help="least setup slack of every kind, ns")
     args = parser.parse_args()
     try:
         tables = [read(path) for path in args.tables]
     except (OSError, ValueError) as error:
         print(f"worst paths: {error}")
         return 1
+    short = []
     print(f"{'mode':8} {'corner':13} {'check':6} {'kind':21} {'slack':>8}  path")
     for notes, rows in tables:
         for kind in KINDS:
@@ -42,6 +45,11 @@ def main():
                 continue
             slack, start, end = row
             print(f"{notes['mode']:8} {notes['corner']:13} {notes['check']:6} {kind:21} {float(slack):8.3f}  {start} -> {end}")
+            if args.setup_guard is not None and notes["check"] == "setup" and float(slack) < args.setup_guard:
+                short.append(f"{notes['mode']} {notes['corner']} {kind} {float(slack):.3f} ns")
+    if short:
+        print(f"worst paths: FAIL, setup under the guard of {args.setup_guard} ns: {'; '.join(short)}")
+        return 1
     return 0
 
 

@@ -17,13 +17,26 @@ read_sdc $::env(SDC)
 
 # path kinds
 # scan data and enable pins and the scan ports carry paths that scan_en at 0 never uses,
-# so the design's own paths leave them out
-set launch [all_registers -clock_pins]
+# so the design's own paths leave them out. The srams and the clock gates' enables are
+# kinds of their own.
+set launch {}
+set sram_clocks {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [$pin instance] is_macro]} { lappend sram_clocks $pin } else { lappend launch $pin }
+}
 set capture {}
 set scan_pins {}
+set sram_inputs {}
 foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] in {SCD SCE}} { lappend scan_pins $pin } else { lappend capture $pin }
+  if {[get_property [$pin instance] is_macro]} {
+    lappend sram_inputs $pin
+  } elseif {[get_property $pin lib_pin_name] in {SCD SCE}} {
+    lappend scan_pins $pin
+  } else {
+    lappend capture $pin
+  }
 }
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ *__sdlclkp_*" *] -filter "lib_pin_name == GATE"]
 set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_out*]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -32,9 +45,12 @@ foreach port [all_inputs -no_clocks] {
 set kinds [list \
   all {} \
   register_to_register [list -from $launch -to $capture] \
+  into_sram [list -to $sram_inputs] \
+  out_of_sram [list -from $sram_clocks] \
+  clock_gating [list -to $gate_enables] \
   register_to_output [list -from $launch -to [get_ports $outputs]] \
   input_to_register [list -from $inputs -to $capture] \
-  scan [list -to $scan_pins]]
+  scan [list -to [concat $scan_pins [get_ports scan_out*]]]]
 
 set out [open $::env(OUT) w]
 puts $out "#mode\t$mode"
