@@ -255,7 +255,17 @@ module ceq_command (
   logic [17:0] prepared_x;
   logic [12:0] active_number;
 
-  always_ff @(posedge clk) begin
+  // open in reset, as the configuration gate
+  logic code_clk;
+
+  ceq_clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (!rst_n || apply_code || preparing || acq_start),
+    .test_enable (test_enable),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge code_clk) begin
     if (apply_code) begin
       prepared_number <= code_word;
       prepared_x <= 18'h00001;
@@ -264,7 +274,7 @@ module ceq_command (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       preparing <= 1'b0;
       step_count <= 13'd0;

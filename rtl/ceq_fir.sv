@@ -323,8 +323,28 @@ module ceq_fir #(
 
   assign update_next = mode_next && !converged_next;
 
-  // every copy loads on the same strobe, so all lanes switch on one chip
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_taken <= 1'b0;
+    end else if (restart) begin
+      dec_taken <= 1'b0;
+    end else begin
+      dec_taken <= strobe && dec_valid;
+    end
+  end
+
+  // the slot settings load at a strobe or a restart, and the gate is open in reset.
+  // Every copy loads on the same strobe, so all lanes switch on one chip.
+  logic slot_clk;
+
+  ceq_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (!rst_n || restart || strobe),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= 1'b0;
       rake_sel <= 1'b0;
@@ -337,7 +357,6 @@ module ceq_fir #(
       mu_slot <= '0;
       conv_slot <= '0;
       restart_slot <= '0;
-      dec_taken <= 1'b0;
     end else if (restart) begin
       // the read group and the slot settings reload at the first strobe
       mode <= 1'b0;
@@ -346,9 +365,7 @@ module ceq_fir #(
       converged <= 1'b0;
       lane_on <= '0;
       slot_error <= '0;
-      dec_taken <= 1'b0;
     end else begin
-      dec_taken <= strobe && dec_valid;
       if (strobe) begin
         mode <= mode_next;
         rake_sel <= rake_sel_next;

@@ -114,10 +114,17 @@ module ceq_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!take && next_valid) begin
-      skid_word <= next_word;
-    end
+  logic skid_clk;
+
+  ceq_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!take && next_valid),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= next_word;
   end
 
 endmodule

@@ -466,7 +466,18 @@ module ceq_searcher (
                    && (state == CLOSE || !rising) && !finger_count[2];
   assign peak_pair = peak[6:1];
 
-  always_ff @(posedge engine_clk) begin
+  // the decision registers load in the decision states alone, so they get a gate of their
+  // own on clk, open only while the engine's gate is
+  logic decision_clk;
+
+  ceq_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (gate_enable && (decision_start || state == PEAK || state == LEVEL || state == SHAPE || new_finger)),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
     if (decision_start) begin
       decision_shift <= finger_shift;
       spread_threshold <= dec_mode ? spread_off : spread_on;
@@ -601,7 +612,16 @@ module ceq_searcher (
     end
   end
 
-  always_ff @(posedge engine_clk) begin
+  logic finger_clk;
+
+  ceq_clock_gate u_finger_gate (
+    .clk         (clk),
+    .enable      (gate_enable && (capture != 4'd0 || state == CLOSE)),
+    .test_enable (scan_en),
+    .gated_clk   (finger_clk)
+  );
+
+  always_ff @(posedge finger_clk) begin
     for (int f = 0; f < 4; f++) begin
       if (capture[f]) begin
         finger_i[f] <= sum_i;
