@@ -1,9 +1,10 @@
 # steps of the layout flow that only laypnr has a command for; the flow calls them
 # by the step's name
 
-# clock trees with a bound on skew, which the builder would otherwise spend on timing
-proc clock_trees {max_skew} {
-  clock_tree_synthesis -max_skew $max_skew -clone_clock_gates
+# clock trees with a bound on skew, which the builder would otherwise spend on timing, a
+# slew aim at the registers, and clock gates copied beside their registers
+proc clock_trees {max_skew max_slew} {
+  clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -clone_clock_gates
 }
 
 # repair on the routed database, with extraction and incremental routing each round;
