@@ -70,6 +70,10 @@ set strap_offset 13.6
 
 # clock tree and repair
 set clock_max_skew 0.3
+# slew aimed at the register clock pins at ss; the builder's own aim of 0.16 ns left the
+# gated branches 3.3 to 3.6 ns deep, and the sign-off holds 150 ps at tt, which is about
+# 0.24 ns at ss
+set clock_max_slew 0.20
 set clock_match_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_match_tolerance 0.1
 # every path class keeps 0.5 ns of setup at ss, so repair aims 0.1 ns past that, and
