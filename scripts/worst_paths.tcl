@@ -19,24 +19,29 @@ read_sdc $::env(SDC)
 # scan data and enable pins and the scan ports carry paths that scan_en at 0 never uses,
 # so the design's own paths leave them out. The srams and the clock gates' enables are
 # kinds of their own.
+set srams [get_cells -filter "ref_name == $sram_master" *]
+set sram_names [lmap cell $srams { get_full_name $cell }]
 set launch {}
-set sram_clocks {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property [$pin instance] is_macro]} { lappend sram_clocks $pin } else { lappend launch $pin }
+  if {[get_full_name [$pin instance]] ni $sram_names} { lappend launch $pin }
 }
 set capture {}
 set scan_pins {}
-set sram_inputs {}
 foreach pin [all_registers -data_pins] {
-  if {[get_property [$pin instance] is_macro]} {
-    lappend sram_inputs $pin
-  } elseif {[get_property $pin lib_pin_name] in {SCD SCE}} {
-    lappend scan_pins $pin
-  } else {
-    lappend capture $pin
-  }
+  if {[get_full_name [$pin instance]] in $sram_names} continue
+  if {[get_property $pin lib_pin_name] in {SCD SCE}} { lappend scan_pins $pin } else { lappend capture $pin }
+}
+set sram_clocks {}
+set sram_inputs {}
+foreach pin [get_pins -of_objects $srams] {
+  if {[get_property $pin direction] ne "input"} continue
+  if {[regexp {^clk[01]$} [get_property $pin lib_pin_name]]} { lappend sram_clocks $pin } else { lappend sram_inputs $pin }
+}
+foreach list {launch capture sram_clocks sram_inputs} {
+  if {![llength [set $list]]} { error "worst paths: no pins for $list" }
 }
 set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ *__sdlclkp_*" *] -filter "lib_pin_name == GATE"]
+if {![llength $gate_enables]} { error "worst paths: no clock gate enables" }
 set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_out*]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
