@@ -49,8 +49,7 @@
   "bench": {
     "top": "ceq_tb",
     "files": [
-      "tb/ceq_tb.sv",
-      "tb/ceq_gating_checks.sv"
+      "tb/ceq_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -15,7 +15,7 @@ CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 SCAN_MODELS := tb/scan/cells.v tb/models/$(SRAM).v
 ARRIVALS := $(foreach corner,$(CLOCK_CORNERS),--arrivals $(firstword $(subst _, ,$(corner))) $(CHECKS)/clocks/arrivals_$(corner).tsv)
 OWN_CHECKS := check-utilization check-hold-buffers check-clocks check-offsets check-scan check-fourstate \
-  check-fourstate-synthesis check-fourstate-layout check-random-start check-fourstate-bench check-symbols
+  check-fourstate-synthesis check-fourstate-layout check-random-start check-fourstate-bench check-symbols check-gating
 
 include tools/fourstate.mk
 include tools/randomstart.mk
@@ -135,9 +135,33 @@ endef
 
 BAD_ARRIVALS := --arrivals ss tests/cases/clocks/ss.tsv --arrivals ff tests/cases/clocks/ff.tsv
 
+# every testbench run with the clock gating checks bound into the sram and clock gate
+# models; the sign-off's bench may not reach inside the design, so they run here
+GATING := $(CHECKS)/gating
+GATING_BENCH := tb/models/*.v $(RTL_FILES) $(call json_path,bench files) tb/ceq_gating_checks.sv
+
+$(GATING)/obj/bench: $(wildcard tb/models/*.v) $(RTL_FILES) tb/ceq_tb.sv tb/ceq_gating_checks.sv
+	@mkdir -p $(GATING)
+	@verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(call json_path,bench top) --Mdir $(GATING)/obj -o bench $(GATING_BENCH) \
+	  > $(GATING)/build.log 2>&1 || { tail -20 $(GATING)/build.log; exit 1; }
+
+$(GATING)/%.log: $(GATING)/obj/bench
+	@$< +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1; echo "exit $$?" >> $@
+
+check-gating:
+	@rm -f $(GATING)/*.log
+	@$(MAKE) --no-print-directory -j 4 $(foreach run,$(BENCH_RUNS),$(GATING)/$(run).log)
+	@failed=""; for run in $(BENCH_RUNS); do log=$(GATING)/$$run.log; \
+	  if grep -q '^BENCH PASS' $$log && grep -q '^exit 0$$' $$log && ! grep -q 'Error' $$log; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL"; grep -m3 'Error\|BENCH FAIL' $$log; failed="$$failed $$run"; fi; done; \
+	if [ -n "$$failed" ]; then echo "check_gating: FAIL,$$failed"; exit 1; fi; \
+	echo "check_gating: PASS, $(words $(BENCH_RUNS)) runs with every gated clock as its enables allow"
+
 # the clock gating checks of the testbench must stop a run whose sram read clock runs
 # free, and one whose write clock stops without deselecting the port
-GATING_SOURCES = tb/models/*.v $(1) $(filter-out rtl/ceq_sram_256x32.sv,$(RTL_FILES)) $(call json_path,bench files)
+GATING_SOURCES = tb/models/*.v $(1) $(filter-out rtl/ceq_sram_256x32.sv,$(RTL_FILES)) $(call json_path,bench files) \
+  tb/ceq_gating_checks.sv
 
 define gating_case
 	@mkdir -p $(CHECKS)/tests/gating_$(1)

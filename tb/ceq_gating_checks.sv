@@ -1,5 +1,5 @@
-// clock gating checks, bound into the cell models so that they hold on the rtl, on
-// netlists and on the flattened design that mutants are drawn from
+// clock gating checks, bound into the cell models so that they hold on the rtl and on
+// netlists alike; they reach inside the design, so they run beside the testbench and not in it
 
 // an sram port is clocked only in the cycles that access it. The write clock runs one
 // cycle past each write and then stops, and the read clock runs only for reads.
