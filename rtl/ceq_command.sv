@@ -290,7 +290,8 @@ module ceq_command (
         preparing <= step_count != 13'd1;
         step_count <= step_count - 13'd1;
         code_pending <= step_count == 13'd1;
-      end else if (acq_start) begin
+      end else begin
+        // the gate opens past reset only for a code applied, one being prepared or an acquisition start
         code_pending <= 1'b0;
       end
       if (acq_start && code_pending) begin

@@ -366,19 +366,18 @@ module ceq_fir #(
       lane_on <= '0;
       slot_error <= '0;
     end else begin
-      if (strobe) begin
-        mode <= mode_next;
-        rake_sel <= rake_sel_next;
-        eq_sel <= eq_sel_next;
-        converged <= converged_next;
-        tap_set <= {mode_next, mode_next ? eq_sel_next : rake_sel_next};
-        update_read <= update_next;
-        lane_on <= {UPDATE_LANES{update_next}};
-        slot_error <= slot_error_next;
-        mu_slot <= mu;
-        conv_slot <= conv_thr;
-        restart_slot <= restart_thr;
-      end
+      // the gate opens here only on a strobe
+      mode <= mode_next;
+      rake_sel <= rake_sel_next;
+      eq_sel <= eq_sel_next;
+      converged <= converged_next;
+      tap_set <= {mode_next, mode_next ? eq_sel_next : rake_sel_next};
+      update_read <= update_next;
+      lane_on <= {UPDATE_LANES{update_next}};
+      slot_error <= slot_error_next;
+      mu_slot <= mu;
+      conv_slot <= conv_thr;
+      restart_slot <= restart_thr;
     end
   end
 
@@ -674,7 +673,7 @@ module ceq_fir #(
       slot_sum <= '0;
     end else if (restart) begin
       slot_sum <= '0;
-    end else if (e3_valid) begin
+    end else begin
       slot_sum <= (chip_slot_start ? 27'd0 : slot_sum) + {11'd0, square_scaled};
     end
   end

@@ -630,7 +630,7 @@ module ceq_searcher (
     end
     if (state == CLOSE) begin
       magnitude <= '0;
-    end else if (capture != 4'd0) begin
+    end else begin
       magnitude <= magnitude
                  | 16'(sum_i[16] ? negated_i : sum_i)
                  | 16'(sum_q[16] ? negated_q : sum_q);
