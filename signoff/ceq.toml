@@ -95,6 +95,17 @@ to = ["u_core_reset.*", "u_fifo.u_write_reset.*"]
 modes = ["func"]
 reason = "the core reset is released through u_core_reset, and holds the fifo's write side through u_fifo.u_write_reset"
 
+# the project's power goals of release 1.2 (tt, workload): the standard cells'
+# share is what the limits' macro power leaves of the total
+[[goal]]
+figure = "stdcell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 22.0
+
+[[goal]]
+figure = "power_mw"
+max = 72.0
+
 # the block is fed at both ends of its met5 straps, which are its supply pins at the
 # west and east edges, and not along their length
 [power]
