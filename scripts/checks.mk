@@ -15,7 +15,8 @@ CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 SCAN_MODELS := tb/scan/cells.v tb/models/$(SRAM).v
 ARRIVALS := $(foreach corner,$(CLOCK_CORNERS),--arrivals $(firstword $(subst _, ,$(corner))) $(CHECKS)/clocks/arrivals_$(corner).tsv)
 OWN_CHECKS := check-utilization check-hold-buffers check-clocks check-offsets check-scan check-fourstate \
-  check-fourstate-synthesis check-fourstate-layout check-random-start check-fourstate-bench check-symbols check-gating
+  check-fourstate-synthesis check-fourstate-layout check-random-start check-fourstate-bench check-symbols check-gating \
+  check-survivors
 
 include tools/fourstate.mk
 include tools/randomstart.mk
@@ -177,7 +178,7 @@ gating-check-test:
 	$(call gating_case,read)
 	$(call gating_case,write)
 
-own-check-tests: check-random-start-test gate-run-test gating-check-test
+own-check-tests: check-random-start-test gate-run-test gating-check-test check-survivors-test
 	$(call expect_failure,utilization,tests/cases/utilization/bad.expected,\
 	  python3 scripts/check_utilization.py --def tests/cases/utilization/bad.def --settings flow/settings.tcl)
 	$(call expect_failure,hold_buffers,tests/cases/hold/bad.expected,\
@@ -228,3 +229,5 @@ $(WORST_PATH_TABLES): $(CHECKS)/worst_paths/%.tsv: $(CHECKS)/worst_paths/paths.k
 SETUP_GUARD ?= 0.5
 worst-paths: $(WORST_PATH_TABLES)
 	@python3 scripts/worst_paths.py --setup-guard $(SETUP_GUARD) $^
+
+include scripts/survivors.mk
