@@ -33,12 +33,16 @@ FLOW_KINDS = [
     ("registers", r"scan_lockup_\d+", r"dlx\w+_\d+", "scan_lockup_* (lockup latches)"),
     ("antenna diodes", r"ANTENNA_\d+", r"diode_\d+", "ANTENNA_*"),
     ("antenna repeaters and load gates", r"(antbuf|antload)\d+", BUFFER, "antbuf*, antload*"),
+    ("clock gate copies and enable buffers", r"clone_\d+_\w+|clkgate_enable\d+", rf"s?dlclkp_\d+|{BUFFER}",
+     "clone_*, clkgate_enable*"),
+    ("spare cells", r"spare_\d+_\w+", r"\w+_\d+", "spare_*"),
     ("taps", r"TAP_\w+", r"tapvpwrvgnd_\d+", "TAP_*"),
     ("fill and decap", r"FILLER_\w+", r"(fill|decap)_\d+", "FILLER_*"),
 ]
 
-# names that synthesis gives: numbered cells and the registers, clock gates and ties that keep their RTL names
-SYNTHESIS_NAME = re.compile(r"_\d+_|u_\S+")
+# names that synthesis gives: numbered cells, its inferred clock gates, and the registers, clock gates and ties
+# that keep their RTL names
+SYNTHESIS_NAME = re.compile(r"_\d+_|u_\S+|clockgate\$_\d+")
 SYNTHESIS_KINDS = [
     ("clock gates", r"s?dlclkp_\d+"),
     ("registers", r"(s?df|sedf|dl[xr])\w*_\d+"),
@@ -46,9 +50,10 @@ SYNTHESIS_KINDS = [
     ("logic", r"\w+_\d+"),
 ]
 
-KIND_ORDER = ["logic", "registers", "clock gates", "tie cells", "clock tree buffers and inverters", "hold buffers",
-              "repair and ECO buffers", "logic remapped by repair", "SRAM pin drivers", "scan enable tree",
-              "antenna diodes", "antenna repeaters and load gates", "taps", "fill and decap", "SRAM macros", "other"]
+KIND_ORDER = ["logic", "registers", "clock gates", "clock gate copies and enable buffers", "tie cells",
+              "clock tree buffers and inverters", "hold buffers", "repair and ECO buffers", "logic remapped by repair",
+              "SRAM pin drivers", "scan enable tree", "antenna diodes", "antenna repeaters and load gates",
+              "spare cells", "taps", "fill and decap", "SRAM macros", "other"]
 
 PIN_GROUPS = [
     ("samples", r"clk_smp|rst_smp_n|smp_\w+(\[\d+\])?"),
