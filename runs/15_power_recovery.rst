@@ -7,8 +7,11 @@ clock pins drew 20.6 mW at every edge of clk_core while the ports are accessed
 on 1 to 73% of the cycles, and 3,407 traced enable registers loaded on 14% of
 the cycles on average while their clocks ran on every one. This run is the
 working build of the change, eight layouts built in turn (build/dev1 to dev8),
-judged at the tree and by the sign-off's power, and the last of them recorded
-with ``make signoff SIGNOFF_FLAGS=--record``. The release run is run 16.
+judged at the tree and by the sign-off's power. dev8 was recorded with ``make
+signoff`` at commit b213e34. Its coverage then showed four dead arms behind
+the gates, which commit 1b85af7 took out (design review P9), and the layout of
+that RTL was built again by the whole flow and recorded with the power goals
+at commit 869dbf8. The release run is run 16.
 
 Gates
 -----
@@ -52,6 +55,18 @@ those, one per row of an array, and keeps inference for the rest.
      - 20.86
      - 60.54
      - 2.74 to 2.99 ns
+   * - recorded
+     - dead arms taken out of the RTL (commit 1b85af7)
+     - 21.95
+     - 61.64
+     - 3.08 to 3.45 ns
+
+Taking out the dead arms changed the synthesized netlist (26,168 cells
+against 26,482) and with it the placement. The repair steps then left 3.6%
+more cell area (359,474 against 347,050 um2) and 190 hold buffers against 87,
+which put 1.0 mW more into the logic, and the tree of this placement came out
+0.46 ns longer at ss. Both stay within the goals and limits, and no other
+layout of this RTL was tried.
 
 Two faults showed on the way. The first sign-off of dev2 failed its RTL check,
 because the rows of the despreader's accumulators, written under separate
@@ -103,14 +118,17 @@ recovery sizes down only where 0.6 ns stays. On dev8 ``make worst-paths``
 gives every class at least +0.61 ns of setup at ss (the scan input
 ``scan_in[3]``), register to register +0.766 ns, the clock-gating checks
 +1.405 ns, and hold at ff +0.128 ns. Power recovery itself found little to take
-(area -0.0%).
+(area -0.0%). On the recorded layout the worst setup at ss is +0.769 ns
+(``scan_in[1]``), register to register +1.188 ns and the clock-gating checks
++1.716 ns, and the worst hold at ff is +0.111 ns in ``func`` and +0.081 ns in
+``shift`` and ``capture``.
 
 Mutants
 -------
 
 The draw changes with the RTL's text. On the recorded layout's RTL, 27 of 30
 mutants over all modules and 18 of 20 in control logic were caught (run 14:
-30 and 19), above the bars of 26 and 14. Five of the draw changed only an
+30 and 19), above the bars of 26 and 14. Three of the draw changed only an
 SRAM's idle pins and were set aside by the sign-off's rule. The survivors:
 
 - The clock of the gate of accumulator row 8 inverted. The row is then written
@@ -120,8 +138,9 @@ SRAM's idle pins and were set aside by the sign-off's rule. The survivors:
   design, which the sign-off's bench may not.
 - ``u_command.spread_off[1]`` and ``u_command.eq_shift[1]`` stuck at 1. Every
   testbench run programs ``eq_shift`` to 3, whose bit 1 is set, and the runs
-  that change ``spread_off`` give the same symbols with bit 1 set. The
-  testbench is locked and takes no new case.
+  that change ``spread_off`` give the same symbols with bit 1 set. A new case,
+  ``thresholds``, catches both (``make check-survivors-test``), but the
+  sign-off's mutant check runs only the eleven locked runs.
 - The read-data load of u_cb2 stuck on. It changes only power, because
   ``dout1`` holds its word while the read clock is stopped.
 - The equivalent mutant of the searcher's LEVEL state, known since run 3.

@@ -138,6 +138,26 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 355,114 um2
      - 14_release.rst
+   * - 15
+     - 94ebf14 to 1b85af7, recorded at b213e34 and 869dbf8
+     - eight layouts with clock gates and spare cells (dev1 to dev8), then the layout of the final RTL; GDS and whole sign-off runs with ``--record``, SIGNOFF PASS
+     - +0.769 ns
+     - 0
+     - +0.081 ns
+     - 0
+     - 0
+     - 359,474 um2
+     - 15_power_recovery.rst
+   * - 16
+     - 869dbf8, clean clone
+     - release run of 1.2: the whole flow to GDS, ``signoff run --release``, views, worst paths, SRAM margin, gate-level runs
+     - +0.769 ns
+     - 0
+     - +0.081 ns
+     - 0
+     - 0
+     - 359,474 um2
+     - 16_release.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
