@@ -229,3 +229,70 @@ it.
      - moderate
      - The buffer is cleared by reset, which changes the kind of ten flip-flops and adds no cell. Release 1.1 carries it into the routed layout of release 1.0.1 by a functional ECO, with the ten cells swapped under their own names and their nets routed again.
      - ``make check-symbols``: the eleven runs give the symbols of release 1.0.1 bit for bit. ``make check-fourstate-bench``: all eleven runs pass in four states with no listed miss. ``make gate-run``: ``eq_fast`` and ``workload`` pass in four states on the ECO netlist. The equivalence proof of the ECO netlist and the sign-off's frozen check in run 14.
+
+Release 1.2 change
+------------------
+
+Release 1.2 recovers power with the function, the latency and the timing
+margins of release 1.1. Each finding below came up in that work, and each
+test named was seen to fail on a bad case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The SRAM clock pins drew 20.6 mW at every edge of clk_core, while the ports are accessed on 1 to 73% of the cycles. Chip select alone saves nothing in the SRAM's timing view.
+     - serious
+     - Each port has its own clock gate in the wrapper: the read clock runs on reads, the write clock on writes and one cycle after.
+     - ``make check-gating``: every testbench run with the clock gating checks of tb/ceq_gating_checks.sv bound into the SRAM model, where a read clock edge needs a read and a write clock edge a write or the deselect edge after one. ``make gating-check-test`` fails a free-running read clock.
+   * - P2
+     - With the write clock stopped right after a write, the SRAM keeps the chip select of that write latched, and the model gives an unknown word for the next read of that address, as for a collision.
+     - serious
+     - The write clock runs one cycle past each write, so that the macro latches its chip select high before the clock stops.
+     - The same checks fail a write clock that stops without the deselect edge (``make gating-check-test``). The symbols of all eleven runs equal the reference.
+   * - P3
+     - 3,639 enable flip-flops were clocked on every cycle, most of them loading on under 5% of the cycles. Synthesis inferred gates for none of them but the new read-data registers, and left out every array written at a run-time index.
+     - moderate
+     - The RTL instantiates ``ceq_clock_gate`` for every group of 16 bits or more that loads on under a quarter of the cycles, one gate per row for arrays, and synthesis infers the rest.
+     - ``make check-symbols`` and ``make check-fourstate-bench``: all eleven runs as before. The equivalence proof of the placed netlist with the synthesis hints. ``make check-gating``: every gated clock rises with clk_core.
+   * - P4
+     - Registers with an asynchronous reset behind a gate kept their power-up values in RTL simulation, because the simulators see the reset only at a clock edge when the reset input has no edge of its own. Every run failed its first status reply.
+     - moderate
+     - A gate in front of such registers is also open while the reset is asserted.
+     - Every testbench run.
+   * - P5
+     - Rows of an array written under separate gated clocks were read as one memory with several write clocks, which the sign-off's RTL check could not map.
+     - moderate
+     - Each row is a register of its own, and the array is a wire over the rows.
+     - The sign-off's rtl check.
+   * - P6
+     - Synthesis ties the test enable of the gates that it infers low, so shift would leave their registers unclocked.
+     - serious
+     - The scan swap joins every gate's test enable to ``scan_en``.
+     - ``make check-scan``: the shift through every chain of the routed netlist.
+   * - P7
+     - With gated branches balanced against the rest, the insertion delay of clk_core reached 3.46 ns at ss before routing, against the limit of 3.5 ns.
+     - moderate
+     - The tree builder copies gates beside their registers and aims at a larger clock slew, which stays within the sign-off's 150 ps at tt.
+     - ``make check-clocks`` on the release layout.
+   * - P8
+     - Release 1.1 had no spare cells, so its ECO had to change the base layers.
+     - moderate
+     - Twelve clusters of 22 spare cells, tied low, are spread over the free core area.
+     - ``make spare-report`` on the release layout, and the scan check, which counts the spare flip-flops apart.
+   * - P9
+     - Behind four of the gates the last condition of the block is always true when the gate opens, so its other arm was dead, and branch coverage fell from 99.1% to 98.2%.
+     - minor
+     - The conditions are taken out, and the assignments stand alone.
+     - The sign-off's coverage check: the four arms no longer appear among the uncovered points.
+   * - P10
+     - The RTL change moved the mutant draw. Bit 1 of ``eq_shift`` or of ``spread_off`` stuck at 1 in the command unit survived the eleven locked runs, which load ``eq_shift`` as 3 and meet no automatic decision at a spread that bit 1 of ``spread_off`` would move.
+     - minor
+     - A new case, ``thresholds``, written by the reference model, sets ``eq_shift`` to 4 and ``spread_off`` to 5 and takes an automatic decision in the equalizer at a spread of 6. The locked bench runs it unchanged from a folder of its own.
+     - ``make check-survivors`` runs it, and ``make check-survivors-test`` fails it with each of the two mutants applied. The sign-off's mutant check runs only the locked runs, so both still count as survivors there.

@@ -109,6 +109,21 @@ clk_smp registers launch into clk_core registers. The top must therefore
 deliver the tester's clock to both pins with the same arrival. Any skew
 between them comes straight off the hold margin of those paths.
 
+Most registers and every SRAM port sit behind clock gates inside the block
+("Carluke-CEQ specification", section "Clock gating"). The gates are part of
+the clk_core tree and are balanced with it, so the insertion delay and skew
+above include them, and the top sees one clock pin with one load as before.
+Each gate has ``scan_en`` as its test enable: with ``scan_en`` high every gate
+is open and shift clocks every flip-flop, and in ``func`` and ``capture`` the
+gates follow their enables.
+
+The clk_core pin loads 43 fF, the input of the tree's root inverter
+(inv_16). The mean arrivals in the layout figures are the sign-off's, with the
+constraints' buf_2 driving the pin, which takes about 0.43 ns at ss and
+0.18 ns at ff into that load. The SDC of the hand-off views counts the latency
+from an ideal edge at the pin instead (2.867 ns at ss, 1.564 ns at tt and
+1.051 ns at ff in run 16), so the top adds the delay of its own driver.
+
 Offsets of single clock pins from the balanced tree are written in a skew
 schedule, each with its reason. The scheduled values and those achieved at ss
 and ff are listed in the layout figures. Port budgets are taken from the mean
@@ -205,10 +220,60 @@ is an estimate.
 Power
 -----
 
-Power is computed at tt in ``func`` on the bench's ``workload`` run, with the
-activity of a simulation without cell delays, so glitch power is left out.
-The SRAM share is the same estimate as above. The figures are in the layout
-figures.
+Power is computed by the sign-off at tt in ``func`` on the testbench's
+``workload`` run, with the activity of a simulation without cell delays, so
+glitch power is left out. Release 1.2 draws 61.64 mW there, against 87.35 mW in
+release 1.1 (the power reports of both are in runs/power_14.txt and
+runs/power_16.txt, with their generator ``make power-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.1 (run 14), mW
+     - release 1.2 (run 16), mW
+   * - clock tree
+     - 8.31
+     - 5.07
+   * - clock gates
+     - 0.03
+     - 0.33
+   * - registers
+     - 13.78
+     - 7.06
+   * - logic
+     - 9.49
+     - 9.50
+   * - standard cells
+     - 31.65
+     - 21.95
+   * - SRAMs, Liberty power
+     - 20.74
+     - 4.68
+   * - SRAMs, 5 mW each as the limits add
+     - 35.00
+     - 35.00
+   * - total
+     - 87.35
+     - 61.64
+
+The SRAM figure is what the SRAM's typical view and the limits give, and no
+more. The view charges the same energy at every clock edge of a port (9.6 pJ),
+whether the port is selected or not, and holds no energy for the array's reads
+and writes. Gating a port's chip select alone therefore saves nothing in this
+figure, while gating its clock removes the edges and their energy, which is
+what release 1.2 does. The 5 mW that the limits add for each macro stands in
+for the array and does not move with the activity. The real saving at the SRAMs
+can be larger or smaller than the view shows, and a view with the macro's own
+read and write energy is needed to tell.
+
+The standard cells drop from 31.65 to 21.95 mW, because 4,559 of the 5,257
+flip-flops now sit behind clock gates, and the clock tree behind a gate
+switches only while it is open. Most gates open on under 5% of the cycles, the
+searcher engine's on 46% and the filter lanes' on 92%. The logic does not
+drop. The feedback multiplexers that the gates replace switched only when
+their data changed, and two thirds of the logic power is in the filter lanes,
+which work on 92% of the cycles. The spare cells draw 1.3 nW of leakage.
 
 SRAM timing
 -----------
@@ -216,22 +281,31 @@ SRAM timing
 The SRAMs have a typical timing view only (tt, 1.8 V, 25 C). Every path into
 or out of them at ss and ff is therefore an estimate, with the SRAM arcs
 derated by 10% in place of the 5% of the other cells. This covers the writes
-into the tap memories, which hold the worst setup path of the block, the read
-data after the falling edge with its 6.51 ns budget, and the pulse width and
-period checks at the SRAM clock pins. The address and mask pins carry a 40 ps
-input slew limit that no sky130hd driver meets at ss. Each of the 140 pins has
-a buf_8 just outside the halo and is held to the 1 ns design limit instead.
+into the tap memories, the read data after the falling edge with its 6.51 ns
+budget, and the pulse width and period checks at the SRAM clock pins. The
+address and mask pins carry a 40 ps input slew limit that no sky130hd driver
+meets at ss. Each of the 140 pins has a buf_8 just outside the halo and is held
+to the 1 ns design limit instead.
+
+Each SRAM port is clocked through its own gate (section "Clocks"), so the
+port's clock pin sees edges only in the cycles that access it, and one more
+after each write. The gate stands in the clock network, so the chip select,
+address and data are timed against the gated clock at the pin, with the gate's
+delay in its arrival, and the gate's enable is timed as a clock-gating check at
+the gate. The write clocks of u_tm0 and u_tm1 still run 0.30 ns late by the
+skew schedule, now behind their gates. None of this reaches the block's pins:
+the Liberty views leave the SRAM paths out, and a flat check of the top with
+the netlist, SPEF and SDC times them as the block's sign-off does.
 
 A register captures every read at ``dout1`` and every output is driven from a
 register, so the estimate bears on paths inside the block and not on the port
 budgets.
 
 The margin of the estimate was measured on the signed-off layout with its
-extracted parasitics (``make sram-margin`` in run 14, the release run of 1.1,
-which gave the figures of run 12 on the layout of release 1.0.1). One factor
-scales the SRAM's own arcs, its read delay together with the setup or hold
-value at its inputs, where the sign-off derates the delay alone by 1.10 at ss
-and 0.90 at ff.
+extracted parasitics (``make sram-margin`` in run 16, the release run of 1.2).
+One factor scales the SRAM's own arcs, its read delay together with the setup
+or hold value at its inputs, where the sign-off derates the delay alone by 1.10
+at ss and 0.90 at ff.
 
 .. list-table::
    :header-rows: 1
@@ -240,19 +314,11 @@ and 0.90 at ff.
      - factor at the first failure
      - first failing path
    * - setup at ss
-     - 11.38
-     - u_cb3 read from ``dout1[28]`` into ``read_data[28]``, +4.08 ns as signed off
+     - 12.28
+     - u_tm1 read from ``dout1[30]`` into ``read_data[30]``, +4.19 ns as signed off
    * - hold at ff
      - none from 1 down to 0
-     - u_tm0 ``din0[0]`` from ``u_fir.load_word0[0]``, +0.145 ns as signed off and +0.089 ns with the SRAM's arcs at zero
-
-Read data leaves after the falling edge, so a read path has 6.51 ns for a
-read delay of 0.40 ns in the typical view, and the factor is large. The write
-paths depend on the SRAM only through its setup and hold values (0.103 ns and
--0.056 ns typical). The worst of them, into ``din0`` of u_tm0, keeps +1.64 ns
-of setup as signed off and +0.57 ns at the factor of 11.38. At ff a write path
-into u_tm0 would fail hold only if the SRAM's true hold time there were
-+0.09 ns or more.
+     - u_tm1 ``csb0`` from ``u_fir.tm1_wr_en``, +0.183 ns as signed off and +0.132 ns with the SRAM's arcs at zero
 
 A factor on the read delay says little, because the typical view launches the
 read data 0.34 to 0.48 ns after the falling clock edge, far less than a macro
@@ -261,7 +327,8 @@ time at ss. It finds the latest arrival of the read data after the falling edge
 at the SRAM clock pin, and the largest setup value at the write port, at which
 no path fails yet, sets that value on every such arc of the seven macros, and
 checks that the first path then fails 10 ps later on the same pin. The figures
-include the sign-off's derate of 1.10 on the SRAM's delay.
+include the sign-off's derate of 1.10 on the SRAM's delay, and the clock
+arrives at each pin through its gate.
 
 .. list-table::
    :header-rows: 1
@@ -271,76 +338,94 @@ include the sign-off's derate of 1.10 on the SRAM's delay.
      - allowed
      - first failing path
    * - read data after the falling clock edge
-     - 0.437 ns (u_cb3 ``dout1[28]``)
-     - 4.515 ns
-     - u_cb3 ``dout1[28]`` into ``read_data[28]``
+     - 0.412 ns (u_tm1 ``dout1[30]``)
+     - 4.598 ns
+     - u_tm1 ``dout1[30]`` into ``read_data[30]``
    * - setup of the write port's inputs
-     - 0.103 ns (u_tm0 ``din0[17]``)
-     - 1.739 ns
-     - ``u_nlms0.term_i[0]`` into u_tm0 ``din0[17]``
+     - 0.103 ns (u_tm0 ``din0[21]``)
+     - 1.846 ns
+     - ``u_nlms0.term_i[0]`` into u_tm0 ``din0[21]``
 
-A read may thus take about 4.10 ns after the falling edge in the
-library's own terms before the first read path fails. Port 1's inputs do not
-bind; its worst, u_cb3 ``addr1[0]``, could take a setup value of 9.88 ns.
+A read may thus take about 4.2 ns after the falling edge in the library's own
+terms before the first read path fails, and the write port's setup may grow by
+1.74 ns. In release 1.1 the allowed values were 4.515 ns and 1.739 ns, so
+the new layout leaves 0.08 ns more to the reads and 0.11 ns more to the
+writes.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 changes one thing in the function. The step-size buffer of the
-equalizer update is now cleared by reset, because the first update steps after
-power-up read it before any chip has written it ("Carluke-CEQ specification",
-section "Clocks, resets and scan"). No symbol changes, and every testbench run
-now passes in four-state simulation, so a four-state simulation of the modem
-sees no unknown from the block after reset.
+Release 1.2 changes no function. The symbols of every testbench run are those
+of release 1.0.1 bit for bit, the latency is 47 cycles as before, and the
+ports, registers and commands are unchanged. It adds clock gates to the RTL
+and builds the layout anew from it by the whole flow, within the same outline,
+with the same pins, floorplan and skew schedule. Release 1.1 was a functional
+ECO of the layout of release 1.0.1, and stays buildable from its own commit.
 
-The change was made as a functional ECO on the routed layout of release 1.0.1,
-and the outline, floorplan, pins, power grid, clock trees and skew schedule are
-those of 1.0.1. Ten scan flip-flops (sky130_fd_sc_hd__sdfxtp_1) were replaced
-by the resettable kind (sky130_fd_sc_hd__sdfrtp_1) under their own names. Each
-stays in its scan chain and on its clock leaf, and its reset pin joins the
-nearest branch of the core reset tree that drives fewer than 20 loads, the
-flow's fanout limit. The new cells are 1.84 um wider, so
-each took the fillers beside it, and four moved by one or two sites along their
-row. Their nets were routed again and metal fill was drawn again around them.
-No timing repair was needed. The figures are in the table below, from the
-release run of 1.1 (run 14).
+Every setup slack at ss keeps 0.5 ns or more by class of path, as in the table
+below from run 16, and hold at ff stays positive. The figures are from ``make
+worst-paths`` on the sign-off's parasitics, in ``func``.
 
 .. list-table::
    :header-rows: 1
 
-   * - change
-     - release 1.1 against 1.0.1
-   * - cells swapped
-     - ten registers, sky130_fd_sc_hd__sdfxtp_1 to sdfrtp_1 under their own names, four of them moved by 0.46 or 0.92 um along their row
-   * - cells added or removed
-     - none
-   * - filler cells
-     - 17 removed where the wider cells go, 6 placed in the gaps left beside them
-   * - nets with new connections
-     - four branches of the core reset tree (``net2130``, ``net2139``, ``net2140``, ``net2141``) take the ten reset pins, with at most 20 loads each
-   * - nets with new wires
-     - 38, the 32 nets of the ten cells and six nets beside them whose wires the router moved
-   * - metal fill shapes
-     - 86 of 622,443 removed and 169 added on met2 to met4
-   * - GDS area that differs (XOR)
-     - 1,254.67 um2 on 24 GDS layers, all inside a box of 229.86 x 257.54 um from (1131.67, 648.67) um; the base layers differ only within the 43 x 25 um that holds the ten cells
+   * - class
+     - setup at ss, ns
+     - hold at ff, ns
+   * - register to register
+     - +1.188
+     - +0.131
+   * - into the SRAMs
+     - +1.744
+     - +0.188
+   * - out of the SRAMs
+     - +4.186
+     - +6.700
+   * - clock-gating checks
+     - +1.716
+     - +0.256
+   * - register to output
+     - +2.334
+     - +0.367
+   * - input to register
+     - +1.270
+     - +0.154
+   * - scan ports and scan data pins
+     - +0.769
+     - +0.111
 
-Release 1.0.1 has no spare cells, and a resettable flip-flop is another base
-cell, so the change could not be made in metal alone and it changes the base
-layers (diffusion, poly and the local interconnect) under the ten cells.
+In ``shift`` and ``capture`` the worst hold at ff is +0.081 ns, from the FIFO's
+read pointer into its synchronizer, where both clocks carry the tester's clock.
 
-Of the hand-off views, the GDS, the netlists and the SPEF change with the ten
-cells and their nets. The LEF abstract is the same as in release 1.0.1, so a
-top that has placed and routed the block needs no change of its own. The
-Liberty area grows by 50 um2 and no timing figure moves by more than 2.9 ps
-(the minimum period of clk_core at tt). The SDC files at ss give a clk_core
-latency 0.1 ps lower, and those at tt and ff are unchanged.
+Every view of the hand-off changes with the new layout. The pins keep their
+places, so the LEF abstract differs from that of release 1.1 only inside the
+outline, and the Liberty figures move with the new trees and cells.
 
-.. image:: ../runs/eco_region.png
+Spare cells
+-----------
+
+Twelve clusters of 22 spare cells are spread over the free core area for
+metal-only changes after release 1.2. Each cluster holds two of each of
+inv_2, buf_2, nand2_2, nor2_2, and2_2, or2_2, xor2_2, mux2_2, a21oi_2,
+o21ai_2 and sdfrtp_1, named ``spare_N_KIND_I``, with every input on the
+cluster's own tie net ``spare_N_low`` (tie cell ``spare_N_tie``). The list by
+cluster with each cluster's place is in runs/16_spares.txt, from ``make
+spare-report``, and the picture below marks them in blue, with the clock gates
+in red.
+
+A change uses a spare by cutting the inputs that it needs off the tie net,
+wiring them to their new drivers and taking the output where it is needed, in
+metal alone. A spare flip-flop has its clock pin and reset pin on the tie net
+too, so that it neither switches nor loads the clock tree. Using one means
+joining its clock pin to a nearby leaf of the clk_core tree and its reset pin
+to the core reset tree, and checking hold on its paths after the change. The
+logic spares are ``dont_touch`` in the flow, the flip-flops are not, since the
+tree builder stops on a ``dont_touch`` flip-flop, and the spare flip-flops stay
+off the scan chains. The 264 spares and 12 tie cells together draw 1.3 nW of
+leakage at tt.
+
+.. image:: ../runs/marked.png
    :width: 600
-
-The picture shows in red where the GDS of release 1.1 differs from that of
-release 1.0.1, over the metal of release 1.1 in grey.
 
 Hand-off views
 --------------
@@ -389,7 +474,14 @@ project's own checks prove.
 - The SRAM timing rests on a typical view only, and the 140 address and mask
   pins exceed the SRAM's 40 ps slew limit (section "SRAM timing").
 - The SRAMs are black boxes to DRC and LVS, and their power is an estimate, so
-  the power and the IR drop are estimates too.
+  the power and the IR drop are estimates too. Their view charges energy only
+  at clock edges, so the SRAM part of the power saving is what that view shows
+  (section "Power").
+- The Liberty model at ss asks 0.078 ns more hold at ``smp_valid`` than flat
+  timing of the routed block gives, beyond the 0.020 ns that ``make
+  check-views`` allows. Every other figure is within it.
+- The spare cells are tied off and take part in no test. A spare flip-flop put
+  to use needs a scan connection of its own if it is to be tested.
 - ``shift`` is not searched for crossings.
 - Metal density is not checked and crosstalk is not judged.
 - The equivalence proof holds ``scan_en`` at 0 and leaves out ``scan_out``,

@@ -387,6 +387,15 @@ Every word is written before it is read: the tap sets are cleared at every
 restart, and each half of the profile carries a valid bit that is set when the
 tenth block of its slot has been added.
 
+Each port has its own clock gate in the wrapper, with ``scan_en`` as its test
+enable. The read clock runs only in the cycles of a read (``read_en``), and the
+register at ``dout1`` loads only in the cycle after a read, since ``dout1``
+holds its word while the read clock is stopped. The write clock runs in the
+cycles of a write and in the one cycle after each write. The macro latches its
+chip select at every clock edge, and without that last edge it would keep the
+select of the last write. A read of that address would then be taken for a
+collision with the write and give an unknown word.
+
 Clocks, resets and scan
 -----------------------
 
@@ -493,6 +502,66 @@ early branch is built. No register is scheduled, so the scan chains cross no
 offset group. The hold that a late write clock takes from the paths into the
 write port at ff is restored by hold repair.
 
+Clock gating
+------------
+
+A register stage of 16 bits or more on clk_core that loads on fewer than a
+quarter of the cycles on the workload sits behind a clock gate
+(sky130_fd_sc_hd__sdlclkp_4, through ``ceq_clock_gate`` or inferred in
+synthesis). The smallest set behind a gate of its own is 16 bits (half of an
+SRAM wrapper's read data), and 20 bits among the gates of the RTL (an output
+queue entry). Two sets are left without one: the output port registers
+(20 bits, loaded on 4.3% of the cycles, 0.07 mW of register power in the power
+report of release 1.2) and the sample FIFO's words on clk_smp (8 x 17 bits,
+12% of the clk_smp cycles, 0.005 mW each). The gate's enable is the register's load condition, or covers the
+load conditions of a whole stage, whose registers keep their own conditions
+inside. Every gate has ``scan_en`` as its test enable, so that shift clocks
+every flip-flop, and in ``func`` and ``capture`` the gates run on their
+enables. A gate in front of registers with an asynchronous reset is also open
+while that reset is asserted. The RTL simulators see the reset of such a
+register only at a clock edge when the reset input has no edge of its own, as
+at the start of a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers behind it
+   * - ``u_cb0`` to ``u_cb3``, ``u_dp``, ``u_tm0``, ``u_tm1``: write and read gates
+     - a write and the cycle after it, a read
+     - the SRAM's clk0 and clk1
+   * - same wrappers, two inferred gates each
+     - the cycle after a read
+     - ``read_data`` (32 bits)
+   * - ``u_despreader.g_acc[c].u_acc_gate``, 15 gates
+     - the update of code c
+     - accumulator row c (42 bits)
+   * - ``u_despreader``: chip, slot and symbol gates
+     - a chip, a chip at a slot start, the last step of a symbol
+     - the rotated chip (40 bits), the slot's code set (83 bits), the symbol (50 bits)
+   * - ``u_output.g_queue[e].u_entry_gate``, 16 gates, and the skid gate
+     - a symbol written to entry e, a word held while the port stalls
+     - queue entry e (20 bits), the skid word (20 bits)
+   * - ``u_command``: collect, configuration and code gates
+     - a packet word; an applied packet or a forced-mode header; a code applied, being prepared or taken at acquisition
+     - packet words (168 bits), configuration (149 bits), code preparation (77 bits)
+   * - ``u_writer.u_pack_gate``
+     - a sample taken from the FIFO
+     - word packing (56 bits)
+   * - ``u_fir``: scrambler, done, error, sum and slot gates
+     - a code step or load, the last tap of a chip, a chip of each parity, a slot-sum step, a slot strobe or restart
+     - scrambling code (36 bits), chip and window power (52 bits), error rows (24 bits each), slot sum (27 bits), slot settings (61 bits)
+   * - ``u_fir``: filter and update gates
+     - the filter busy, an update lane on
+     - the filter lanes, the update lanes
+   * - ``u_searcher``: engine, tracking, save, decision and finger gates
+     - the engine busy, a word written, the second word of a block, the decision states, a finger capture
+     - the search engine, the tracking code (36 bits), the saved code states (72 bits), the decision registers, the finger estimates
+
+Registers whose enable is busy most of the time keep a multiplexer, such as the
+despreader's step stage (86 bits, loaded on 69% of the cycles).
+
 Timing budgets
 --------------
 
@@ -576,10 +645,12 @@ Size as built
 ~~~~~~~~~~~~~
 
 The layout adds the clock trees, repair and hold buffers, the scan enable
-tree, the SRAM pin drivers and antenna diodes to the synthesized cells. The
-table counts the instances of the signed-off layout of run 9, which the
-release run 10 rebuilt exactly, by kind, from the hand-off report, beside the
-27,961 cells of its synthesis.
+tree, the SRAM pin drivers, antenna diodes and spare cells to the synthesized
+cells. The table counts the instances of the signed-off layout of release 1.2
+(run 16) by kind, from the hand-off report, beside the 26,168 cells of its
+synthesis. Release 1.0.1 (run 9 and run 10) had 32,664 placed cells from a
+synthesis of 27,961, and release 1.1 kept them with ten registers of the
+resettable kind.
 
 .. list-table::
    :header-rows: 1
@@ -587,37 +658,41 @@ release run 10 rebuilt exactly, by kind, from the hand-off report, beside the
    * - kind
      - instances
    * - logic, clock gates and tie cells from synthesis
-     - 22,115
+     - 20,524
    * - registers and the lockup latch
-     - 5,219
+     - 5,233
    * - logic remapped by timing repair
-     - 981
-   * - repair and ECO buffers
-     - 3,011
+     - 780
+   * - repair buffers
+     - 3,026
    * - clock tree buffers and inverters, skew buffers included
-     - 576
+     - 563
+   * - clock gate copies beside their registers, and enable buffers
+     - 27
    * - hold buffers
-     - 103
+     - 190
    * - scan enable tree
-     - 124
+     - 77
    * - SRAM pin drivers
      - 140
    * - antenna diodes, repeaters and load gates
-     - 395
+     - 436
+   * - spare cells and their tie cells
+     - 276
    * - total without taps, fill and SRAMs
-     - 32,664
+     - 31,272
    * - taps
      - 26,487
    * - fill and decap
-     - 229,246
+     - 227,456
    * - SRAMs
      - 7
 
-Release 1.1 keeps these instances, with ten registers of the resettable kind
-and 229,235 fillers (run 14). The 32,664 placed cells are 17% more than
-synthesis gave, and lie below the
-38,000 of the requirements' estimate because the planned size was corrected to
-what the function needs.
+The 31,272 placed cells are 20% more than synthesis gave. Against release
+1.0.1, synthesis gives 1,793 fewer cells, because registers behind a clock gate
+need no feedback multiplexer, and they lie below the 38,000 of the
+requirements' estimate because the planned size was corrected to what the
+function needs.
 
 Floorplan and power
 -------------------
@@ -645,12 +720,15 @@ and the scan flops add 33,188 um2, which gives a core area of 3,604,966 um2,
 a core of 2,246.64 x 1,604.80 um, and with a 12 um margin around it a die of
 2,270.56 x 1,626.56 um (3,693,202 um2).
 The RTL was frozen at commit 3b7bec6, and the outline with it. A later change
-of the RTL needs a reason from a report, a review or a failing test. Two have
+of the RTL needs a reason from a report, a review or a failing test. Three have
 been made since. At commit 16e3486 ``cmd_ready`` leaves reset with the command
 parser (design review C4). At commit abd7d9f the update's step-size buffer is
 cleared by reset (design review E1), and release 1.1 carries this into the
 routed layout of release 1.0.1 by a functional ECO, so that the outline,
-floorplan and clock trees stay as they were.
+floorplan and clock trees stay as they were. At commits 94ebf14, 3e80e7a and
+1b85af7, the clock gates of section "Clock gating" are added for release 1.2, from the
+power report of release 1.1 (runs/power_14.txt), and the layout is built anew
+within the same outline.
 
 Each macro turns the port whose paths bind towards the band. The SRAM has its
 read port (dout1, clk1) on the top edge and its write port (din0, clk0,
@@ -667,3 +745,12 @@ channels between macros carry soft placement blockages. Signals route on met1
 to met4. The power grid has met1 rails, met4 stripes, and met5 straps that
 cross the macros and join their met4 supply pins. The block's supply pins are
 the met5 straps at the west and east edges.
+
+Twelve clusters of spare cells are spread over the free core area, at the
+points of a 16 x 12 grid outside the macro halos that lie farthest from each
+other. Each cluster holds two of each of inv_2, buf_2, nand2_2, nor2_2, and2_2,
+or2_2, xor2_2, mux2_2, a21oi_2, o21ai_2 and sdfrtp_1, 22 cells on a tie cell of
+its own that holds every input low (264 cells, about 1% of the logic cells).
+The logic spares are ``dont_touch``. The spare flip-flops are not, because the
+tree builder stops on a ``dont_touch`` flip-flop, and they stay off the scan
+chains and the clock tree.
