@@ -478,8 +478,9 @@ project's own checks prove.
   at clock edges, so the SRAM part of the power saving is what that view shows
   (section "Power").
 - The Liberty model at ss asks 0.078 ns more hold at ``smp_valid`` than flat
-  timing of the routed block gives, beyond the 0.020 ns that ``make
-  check-views`` allows. Every other figure is within it.
+  timing of the routed block in OpenROAD gives, beyond the 0.020 ns that
+  ``make check-views`` allows. The model agrees with the router's own timer
+  there, and every other figure is within the tolerance.
 - The spare cells are tied off and take part in no test. A spare flip-flop put
   to use needs a scan connection of its own if it is to be tested.
 - ``shift`` is not searched for crossings.

@@ -278,12 +278,14 @@ cases failing. ``check-views`` failed on one of 292 figures:
    check_views: FAIL, 1 figures beyond 0.020 ns or unmatched
 
 The Liberty model at ss asks 0.078 ns more hold at ``smp_valid`` than flat
-timing of the routed block gives, so it errs on the safe side. The path runs
-from the pin through the input buffer and a hold buffer into
-``u_fifo.write_gray[1]``, and the model's hold table for the pin is 0.08 ns
-above the flat figure at the slews of the check. The cause in the model
-writer was not traced, and the item stays open. At ff the same pin is within
-0.020 ns. The view file check, run by hand after the failure, passed (18 files
+timing of the routed block in OpenROAD gives, so it errs on the safe side. The
+path runs from the pin through the input buffer and a hold buffer into
+``u_fifo.write_gray[1]``. The model agrees with the router's own flat timing
+of the same layout, SPEF and SDC, which also gives -2.57 ns: the two timers
+differ by 0.08 ns on this path's data arrival (0.93 against 1.01 ns). A model
+written by OpenROAD from the same session was tried once, by hand, and put
+146 figures beyond 0.020 ns, so the router's model stays and the item stays
+open. At ff the same pin is within 0.020 ns. The view file check, run by hand after the failure, passed (18 files
 name no file of the build machine).
 
 Mutants
