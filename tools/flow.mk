@@ -53,3 +53,16 @@ count: $(SRAM_LIB)
 	    $(SYNTHESIS) tools/count.tcl > $(B)/count$$lanes/count.log 2>&1 || { tail -20 $(B)/count$$lanes/count.log; exit 1; }; \
 	  echo "LANES=$$lanes: see $(B)/count$$lanes/count.log"; \
 	done
+
+# netlist $(2) against netlist $(1) in the folder $(3), with the hints folder $(4) if one
+# is given; the checker wants a real folder with its inputs one level down
+define run_netlist_equivalence
+	@echo "equivalence: $(notdir $(2)) against $(notdir $(1))"
+	@set -e; mkdir -p $(3); folder=$$(realpath $(3)); rm -rf $$folder/*; mkdir -p $$folder/in; \
+	cp $(1) $$folder/in/golden.v; cp $(2) $$folder/in/net.v; \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|g' -e "s|@SRAM_LIB@|$$(realpath $(SRAM_LIB))|g" \
+	  tools/eqcheck_netlists.yaml > $$folder/job.yaml; \
+	if [ -n "$(4)" ]; then cp -r $(4) $$folder/in/hints; echo "hints: ['in/hints']" >> $$folder/job.yaml; fi; \
+	cd $$folder; $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }; \
+	tail -1 eqcheck.log
+endef
