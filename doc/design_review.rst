@@ -296,3 +296,24 @@ test named was seen to fail on a bad case.
      - minor
      - A new case, ``thresholds``, written by the reference model, sets ``eq_shift`` to 4 and ``spread_off`` to 5 and takes an automatic decision in the equalizer at a spread of 6. The locked bench runs it unchanged from a folder of its own.
      - ``make check-survivors`` runs it, and ``make check-survivors-test`` fails it with each of the two mutants applied. The sign-off's mutant check runs only the locked runs, so both still count as survivors there.
+
+Release 1.2.1 change
+--------------------
+
+Release 1.2.1 changes the reset value of ``conv_thr`` in metal alone, on the
+routed layout of release 1.2 and its spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E2
+     - With ``conv_thr`` at its reset value of 256, a converged equalizer never stops its update, because its slot error stays near 600. A controller that sends no thresholds packet never sees the converged bit, and the two update lanes run in every equalizer slot.
+     - moderate
+     - ``conv_thr`` leaves reset at 620, the value for the reset ``mu`` of 8 with a 10% pilot. The patch in eco/ changes the RTL copy, and six spare inverter pairs change the routed layout, with every other wire held.
+     - ``make check-conv-reset``: from reset with no thresholds packet on a channel with a 10% pilot, status register 1 shows the converged bit from slot 5, as the model gives, and the update lanes' gated clocks stop there. ``make check-conv-reset-test`` fails it on release 1.2's RTL, and ``make check-conv-reset-gate`` runs it on the ECO netlist.

@@ -184,7 +184,7 @@ Mode thresholds payload:
    * - 3
      - 15:0
      - ``conv_thr``
-     - 256
+     - 620 (256 up to release 1.2)
      - filter's next slot boundary
    * - 4
      - 15:0
@@ -197,16 +197,21 @@ when it has been received whole, from shadow registers, at the moment the
 table gives. The reset values are scrambling code 0, code index c on OVSF code
 c+1 with every index enabled, automatic mode, and the thresholds above.
 
-The reset value of ``conv_thr`` never stops the update, because the slot error
-S of a converged equalizer stays far above 256. The controller must therefore
-program ``conv_thr``, and ``restart_thr`` above it, before equalizer mode is
-useful. A zero output gives S = 640, and a converged equalizer settles a little
-above 640 times the share of the power outside the pilot. With a 10% pilot and
-``mu`` = 8, the reference model settles between S = 577 and 610 on the
-testbench channels, so ``conv_thr`` = 620 is the value to program, with
-``restart_thr`` left at 1024. A smaller ``mu`` settles higher, up to 626 at
-``mu`` = 4. A stopped equalizer stays near or below 640 even when the channel
-changes, so only a change of input level passes ``restart_thr``.
+A zero output gives a slot error S = 640, and a converged equalizer settles a
+little above 640 times the share of the power outside the pilot. With a 10%
+pilot and ``mu`` = 8, the reference model settles between S = 577 and 610 on
+the testbench channels, so ``conv_thr`` leaves reset at 620, with
+``restart_thr`` at 1024. A controller that sends no thresholds packet therefore
+sees the converged bit on such a cell, and the update stops there. A smaller
+``mu`` settles higher, up to 626 at ``mu`` = 4, so a controller that lowers
+``mu`` should raise ``conv_thr`` with it. A stopped equalizer stays near or below
+640 even when the channel changes, so only a change of input level passes
+``restart_thr``.
+
+Up to release 1.2, ``conv_thr`` left reset at 256. That value never stops the
+update, because the slot error of a converged equalizer stays far above it, so
+a controller had to program ``conv_thr`` before the converged bit could set.
+Release 1.2.1 changes only this reset value.
 
 Faulty packets are dropped whole and counted in status register 5:
 

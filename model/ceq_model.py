@@ -108,7 +108,7 @@ class Config:
     spread_off: int = 4
     geom_on: int = 4
     geom_off: int = 2
-    conv_thr: int = 256
+    conv_thr: int = 620
     restart_thr: int = 1024
     forced_mode: int = 0
     code_enable: int = 0x7FFF

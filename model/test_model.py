@@ -97,8 +97,8 @@ def test_equalizer_converges():
 
 
 # A zero output gives S = 640, and with a 10% pilot the best equalizer reaches 90% of that.
-# At the reset mu, S stays above the reset conv_thr, so the update only stops once conv_thr
-# is programmed.
+# At the reset mu, S stays above 256, the reset conv_thr up to release 1.2, so the update
+# stopped only once conv_thr was programmed.
 @pytest.mark.parametrize("paths", [gc.SINGLE, gc.TWO_PATH, gc.DISPERSIVE, gc.DISPERSIVE_TURNED, gc.FAR_TWO_PATH])
 def test_conv_thr_stops_update(paths):
     forced_equalizer = thresholds(mu=8, conv_thr=gc.CONV_THR) + [(0, 0x4002)]
