@@ -33,6 +33,30 @@ def spares_of(path):
     return units, cells
 
 
+def used_spares(path):
+    """Spares with a pin on a net other than their cluster's tie net."""
+    used = set()
+    in_nets = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            words = line.split()
+            if words[:1] == ["-"]:
+                net = words[1]
+            for name, _pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line):
+                match = SPARE.match(name)
+                if match and net != f"spare_{match.group(1)}_low" and not name.endswith("_tie"):
+                    used.add(name)
+    return used
+
+
 def leakage_of(path, names):
     found = {}
     with open(path) as handle:
@@ -53,6 +77,7 @@ def main():
     arguments = parser.parse_args()
     try:
         units, cells = spares_of(arguments.def_file)
+        used = used_spares(arguments.def_file)
         if not cells:
             raise ValueError(f"{arguments.def_file} holds no spare cells")
         leakage = leakage_of(arguments.instances, {name for name, *_ in cells}) if arguments.instances else None
@@ -73,8 +98,15 @@ def main():
         span = max(max(xs) - min(xs), max(ys) - min(ys))
         print(f"{cluster:>7} {sum(xs) / len(xs):8.1f} {sum(ys) / len(ys):8.1f} {span:8.1f} {len(members):>5}  "
               + " ".join(str(count.get(kind, 0)) for kind in kinds))
+    if used:
+        print(f"\n{'cluster':>7} used")
+        for cluster in sorted(clusters):
+            names = sorted(name for name, *_ in clusters[cluster] if name in used)
+            if names:
+                print(f"{cluster:>7} " + " ".join(names))
     logic = sum(1 for _, master, _, _ in cells if "__conb_" not in master)
-    print(f"spare report: {logic} spare cells and {len(cells) - logic} tie cells in {len(clusters)} clusters")
+    print(f"spare report: {logic} spare cells and {len(cells) - logic} tie cells in {len(clusters)} clusters, "
+          f"{len(used)} used and {logic - len(used)} left")
     if leakage is not None:
         print(f"spare report: leakage {sum(leakage.values()) * 1e9:.2f} nW at the sign-off's power corner")
     if len(clusters) < arguments.least:
