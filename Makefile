@@ -216,7 +216,7 @@ SIGNOFF_INPUTS := $(B)/final.gds
 SIGNOFF_CHECKS :=
 else
 SIGNOFF_CONFIG := signoff/ceq_eco.toml
-SIGNOFF_INPUTS := $(E)/final.gds eco-synth
+SIGNOFF_INPUTS := $(B)/final.gds $(E)/final.gds eco-synth
 SIGNOFF_CHECKS := DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_NETLIST=$(ECO_DIR)/synth/synth.v \
   OWN_CHECKS="$(OWN_CHECKS) $(ECO_OWN_CHECKS)"
 endif

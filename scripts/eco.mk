@@ -29,7 +29,7 @@ $(ECO_DESIGN_JSON): design.json $(E)/rtl.done
 # release 1.2's layout, rebuilt by the whole flow, must be the one released
 .PHONY: eco-base
 eco-base: $(E)/base.checked
-$(E)/base.checked: $(B)/final.def eco/release_1.2.sha256
+$(E)/base.checked: $(B)/final.odb eco/release_1.2.sha256
 	@mkdir -p $(@D)
 	@cd $(B) && sha256sum --quiet --check $(abspath eco/release_1.2.sha256) \
 	  || { echo "eco: $(BUILD_DIR)/final.def is not release 1.2's layout"; exit 1; }
