@@ -105,3 +105,14 @@ eco-function: $(ECO_DESIGN_JSON)
 $(E)/lib/%: $(B)/lib/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the first proof must fail on a copy that keeps one register's reset kind
+.PHONY: eco-equivalence-test eco-equivalence-bad
+eco-equivalence-test:
+	$(call expect_failure,eco_equivalence,tests/cases/eco_equivalence/bad.expected,\
+	  $(MAKE) --no-print-directory eco-equivalence-bad)
+eco-equivalence-bad: $(E)/final.odb
+	@mkdir -p $(ECO_EQUIVALENCE)
+	python3 scripts/eco_normalize.py --netlist $(E)/final.func.v --registers $$(cat $(E)/inverted_registers.txt) \
+	  --keep-reset "$$(head -1 $(E)/inverted_registers.txt)" --out $(ECO_EQUIVALENCE)/bad_reset.v
+	$(call run_netlist_equivalence,$(ECO_EQUIVALENCE)/bad_reset.v,$(E)/final.func.v,$(ECO_EQUIVALENCE)/bad_reset)

@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--registers", nargs="+", required=True, help="output nets of the changed registers")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--keep-reset", default="", help="a register whose reset kind stays, for the proof's bad case")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -68,6 +69,8 @@ def main():
             sys.exit(f"eco_normalize: {d_spare[3]} has its inputs on several nets")
 
         cell, old_pin, new_pin = SWAP[flop[2]]
+        if register == args.keep_reset:
+            cell, old_pin, new_pin = flop[2], old_pin, old_pin
         body = text[flop[0]:flop[1]]
         body = body.replace(flop[2], cell, 1)
         body = body.replace(f".{old_pin}(", f".{new_pin}(", 1)
