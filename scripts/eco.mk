@@ -94,7 +94,7 @@ $(E)/layout.v: $(E)/final.odb scripts/layout_netlist.tcl
 	  > $(E)/layout.log 2>&1 || { tail -20 $(E)/layout.log; rm -f $@; exit 1; }
 
 # own checks that the change adds to those of every release
-ECO_OWN_CHECKS := check-conv-reset check-conv-reset-gate gds-xor
+ECO_OWN_CHECKS := check-conv-reset check-conv-reset-gate gds-xor eco-equivalence
 
 # the sign-off's function checks on the patched copy, for CI
 .PHONY: eco-function
