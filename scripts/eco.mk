@@ -75,7 +75,7 @@ eco-synth: $(ECO_DESIGN_JSON)
 # against the synthesis of the patched RTL, and that synthesis against the RTL
 ECO_EQUIVALENCE := $(E)/equivalence
 .PHONY: eco-equivalence eco-equivalence-run
-eco-equivalence: $(E)/final.odb eco-synth
+eco-equivalence: $(E)/final.def $(E)/synth/synth.v
 	@mkdir -p $(ECO_EQUIVALENCE)
 	python3 scripts/eco_normalize.py --netlist $(E)/final.func.v --registers $$(cat $(E)/inverted_registers.txt) \
 	  --out $(ECO_EQUIVALENCE)/normalized.v
@@ -89,7 +89,9 @@ eco-equivalence-run:
 	$(call run_equivalence,$(ECO_EQUIVALENCE)/synth.v,eco_synthesis)
 
 # netlist of the changed layout for the gate-level runs
-$(E)/layout.v: $(E)/final.odb scripts/layout_netlist.tcl
+# The own checks run with the patched copy's design description, under which the rules of
+# the layout would synthesize that copy, so they read the change's results as files only
+$(E)/layout.v: $(E)/final.def scripts/layout_netlist.tcl
 	@$(FLOW_ENV) CHECK_DEF=$(E)/final.def OUT=$@ openroad -exit -no_init scripts/layout_netlist.tcl \
 	  > $(E)/layout.log 2>&1 || { tail -20 $(E)/layout.log; rm -f $@; exit 1; }
 
@@ -111,7 +113,7 @@ $(E)/lib/%: $(B)/lib/%
 eco-equivalence-test:
 	$(call expect_failure,eco_equivalence,tests/cases/eco_equivalence/bad.expected,\
 	  $(MAKE) --no-print-directory eco-equivalence-bad)
-eco-equivalence-bad: $(E)/final.odb
+eco-equivalence-bad: $(E)/final.def
 	@mkdir -p $(ECO_EQUIVALENCE)
 	python3 scripts/eco_normalize.py --netlist $(E)/final.func.v --registers $$(cat $(E)/inverted_registers.txt) \
 	  --keep-reset "$$(head -1 $(E)/inverted_registers.txt)" --out $(ECO_EQUIVALENCE)/bad_reset.v
