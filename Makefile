@@ -193,7 +193,6 @@ POWER_SIGNOFF ?= build/signoff/ceq-eco
 FLOW_BUILD ?= build/eco
 GATE_DEF ?= build/eco/final.def
 HANDOFF_DEF ?= build/eco/final.def
-HANDOFF_SYNTH ?= build/eco/synth/synth.v
 HANDOFF_REPORT ?= build/signoff/ceq-eco/report.json
 endif
 

@@ -1,17 +1,7 @@
-"""Write tests/cases/conv_reset/: release 1.2.1's reset value of conv_thr stops the equalizer update.
+"""Write the conv_reset case: no thresholds packet, so conv_thr's reset value alone stops the update.
 
-The block leaves reset and gets no thresholds packet, only a forced-mode packet for the
-equalizer and status requests. On a testbench channel with a 10% pilot and the reset mu of 8,
-the reference model's slot error S falls below conv_thr = 620 after a few equalizer slots, so
-the converged bit of status register 1 sets at a slot boundary and the update lanes' gated
-clocks stop there. Release 1.2 leaves reset with conv_thr = 256, which S never reaches.
-
-The case is chosen so that one slot ends with S = 620 exactly (the update goes on, S < conv_thr
-is strict) and the next with S below it, so the replies pin the reset value to 598..620.
-
-Files written (besides commands.hex, stimulus.hex and expected.hex for tb/ceq_tb.sv):
-  monitor.hex    the slot table that tb/ceq_conv_reset_tb.sv checks the gated clocks against
-  converged.txt  the converged slot, its chip, line and clk_core edge, and the gate-level stop edge
+One slot of the case ends with S = 620 exactly, which does not stop the update (S < conv_thr
+is strict), and the next ends below it, so the replies pin the reset value.
 """
 
 import argparse
