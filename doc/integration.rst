@@ -191,12 +191,16 @@ when automatic mode is not wanted. The status registers 0, 6 and 7 read back
 the active code, the enabled codes and the mode settings, and register 1 shows
 acquisition, convergence and the mode of the filter's slot.
 
-``conv_thr`` must be programmed for the cell before the equalizer mode is of
-use. The slot error settles near a level set by the pilot's share of the
-power, and with the reset value of ``conv_thr`` the update never stops (see
-"Run 2: equalizer step size and rounding"). With a 10% pilot and ``mu`` = 8
-the value to program is 620, with ``restart_thr`` at 1024, as "Carluke-CEQ
-interface", section "Commands", derives.
+From release 1.2.1, ``conv_thr`` leaves reset at 620 and ``restart_thr`` at
+1024, the values for a cell with a 10% pilot at the reset ``mu`` of 8, as
+"Carluke-CEQ interface", section "Commands", derives. A controller that serves
+such a cell and keeps ``mu`` at 8 may leave the thresholds packet out: the
+converged bit of status register 1 then sets once the slot error falls below
+620, and the update lanes stop there. A cell with another pilot share, or a
+smaller ``mu``, still needs both thresholds programmed, since the slot error
+settles near a level set by the pilot's share of the power. Up to release 1.2,
+``conv_thr`` left reset at 256 and the update never stopped unless it was
+programmed (see "Run 2: equalizer step size and rounding").
 ``conv_thr`` must not exceed ``restart_thr``, because no outcome is defined
 for a slot error that is below the first and above the second.
 
@@ -424,6 +428,43 @@ tree builder stops on a ``dont_touch`` flip-flop, and the spare flip-flops stay
 off the scan chains. The 264 spares and 12 tie cells together draw 1.3 nW of
 leakage at tt.
 
+Release 1.2.1 uses 12 of them, as inverters for the six bits of ``conv_thr``
+whose reset value changed. Each bit's flip-flop now holds the complement of its
+bit, between one spare ahead of D and one behind Q, and keeps its own Q on the
+scan chain, so the chains shift the stored complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit of ``conv_thr``
+     - ahead of D
+     - behind Q
+   * - 2
+     - ``spare_4_inv_2_0``
+     - ``spare_4_inv_2_1``
+   * - 3
+     - ``spare_8_inv_2_0``
+     - ``spare_8_inv_2_1``
+   * - 5
+     - ``spare_8_nor2_2_0``
+     - ``spare_8_nand2_2_0``
+   * - 6
+     - ``spare_4_a21oi_2_0``
+     - ``spare_8_nand2_2_1``
+   * - 8
+     - ``spare_4_nor2_2_0``
+     - ``spare_4_nand2_2_0``
+   * - 9
+     - ``spare_4_nor2_2_1``
+     - ``spare_4_nand2_2_1``
+
+Cluster 4 has one a21oi_2 left, and cluster 8 two a21oi_2, besides their
+other kinds. The other ten clusters are untouched, so 252 spares remain. The
+change rewired only mcon, met1 to met4 and the vias between them, on the 26
+changed nets, and left every other wire, the fill, the cells and the grid on
+met5 and via4 as released. Bits 3, 5, 6 and 9 miss the 1 ns slew limit at ss
+on their round trips (up to 1.28 ns in the sign-off), which is listed as open.
+
 .. image:: ../runs/marked.png
    :width: 600
 
@@ -468,8 +509,19 @@ them from any folder.
 Open items
 ----------
 
-The sign-off passes, and the points below lie outside what it and the
-project's own checks prove.
+Release 1.2.1 leaves two items of the sign-off open, and they are listed in
+signoff/pending:
+
+- Nine nets of the inverter pairs of ``conv_thr`` bits 3, 5, 6 and 9 reach up to
+  1.28 ns of slew at ss, against the 1 ns limit (section "Spare cells"). They
+  change only when a thresholds packet applies.
+- The sign-off's equivalence check pairs registers one to one and cannot pair
+  the six ``conv_thr`` flip-flops that hold their bit's complement. Three
+  eqcheck proofs, from the ECO netlist through a copy without the inverter
+  pairs and the synthesis of the patched RTL to that RTL, stand in.
+
+The points below lie outside what the sign-off and the project's own checks
+prove.
 
 - The SRAM timing rests on a typical view only, and the 140 address and mask
   pins exceed the SRAM's 40 ps slew limit (section "SRAM timing").
@@ -481,7 +533,7 @@ project's own checks prove.
   timing of the routed block in OpenROAD gives, beyond the 0.020 ns that
   ``make check-views`` allows. The model agrees with the router's own timer
   there, and every other figure is within the tolerance.
-- The spare cells are tied off and take part in no test. A spare flip-flop put
+- The 252 spare cells left unused are tied off and take part in no test. A spare flip-flop put
   to use needs a scan connection of its own if it is to be tested.
 - ``shift`` is not searched for crossings.
 - Metal density is not checked and crosstalk is not judged.
@@ -492,9 +544,9 @@ project's own checks prove.
 - Clock offsets are built late only, from clock buffers ahead of the pin. No
   entry of the schedule asks for an early one, which would need a branch
   tapped higher in the tree, and the flow does not build such a branch.
-- The convergence thresholds depend on the cell, and the reset values never
-  stop the equalizer update (section "Configuration"). The value 620 comes
-  from the reference model on the testbench channels only.
+- The convergence thresholds depend on the cell. The reset value of 620 comes
+  from the reference model on the testbench channels only (section
+  "Configuration").
 
 Layout figures
 --------------

@@ -233,6 +233,8 @@ Convergence
   that ends. Every switch into the equalizer clears the converged state. The
   error is dominated by the other codes, so S settles near a level set by the
   pilot's share of the power, and the thresholds must be chosen for the cell.
+  ``conv_thr`` leaves reset at 620, which stops the update of a cell with a 10%
+  pilot at the reset ``mu`` of 8 (256 up to release 1.2, which never stops it).
 
 Despreader and output
 ---------------------
@@ -728,7 +730,11 @@ routed layout of release 1.0.1 by a functional ECO, so that the outline,
 floorplan and clock trees stay as they were. At commits 94ebf14, 3e80e7a and
 1b85af7, the clock gates of section "Clock gating" are added for release 1.2, from the
 power report of release 1.1 (runs/power_14.txt), and the layout is built anew
-within the same outline.
+within the same outline. Release 1.2.1 changes the reset value of ``conv_thr``
+from 256 to 620 by a metal-only ECO on the routed layout of release 1.2. rtl/
+stays as released, the change is a patch in eco/ that the build applies to a
+copy, and six spare inverter pairs carry it (section "Metal-only change of
+release 1.2.1").
 
 Each macro turns the port whose paths bind towards the band. The SRAM has its
 read port (dout1, clk1) on the top edge and its write port (din0, clk0,
@@ -754,3 +760,20 @@ its own that holds every input low (264 cells, about 1% of the logic cells).
 The logic spares are ``dont_touch``. The spare flip-flops are not, because the
 tree builder stops on a ``dont_touch`` flip-flop, and they stay off the scan
 chains and the clock tree.
+
+Metal-only change of release 1.2.1
+----------------------------------
+
+The six bits of ``conv_thr`` whose reset value differs between 256 and 620
+(bits 2, 3, 5, 6, 8 and 9) each get a pair of spare inverters. One inverter
+goes ahead of the flip-flop's D and one behind its Q, and the second drives the
+functional loads alone, so the flip-flop holds the complement and its reset
+value turns. The scan data input of the next flip-flop in the chain stays on Q,
+so the chains shift as before. A nor2_2 or a21oi_2 serves as an inverter with
+its other inputs left on the tie net, and a nand2_2 with both inputs joined.
+The inverters come from the two clusters nearest the register (cluster 4 at
+about 260 um and cluster 8 at about 340 um), and the changed nets are routed
+while every other wire and the metal fill are held, so that nothing else
+moves. The round trips are 200 to 420 um long, so the a22o_1 ahead of D, the
+flip-flop's own Q and the weaker spares drive up to 1.28 ns of slew at ss on
+bits 3, 5, 6 and 9, over the 1 ns limit (runs/17_eco.rst).

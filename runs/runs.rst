@@ -158,6 +158,26 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 359,474 um2
      - 16_release.rst
+   * - 17
+     - b77d1cb to 3eda407, recorded at b0eb197
+     - release 1.2's layout rebuilt and checked, the metal-only change of ``conv_thr``'s reset value on 12 spares with every other wire held, GDS, whole sign-off runs with ``--record``, SIGNOFF OPEN (slew and equivalence listed)
+     - +0.763 ns
+     - 0
+     - +0.081 ns
+     - 0
+     - 0
+     - 359,474 um2
+     - 17_eco.rst
+   * - 18
+     - 51d171b, clean clone
+     - release run of 1.2.1: release 1.2 rebuilt and checked, the change, ``signoff run --release``, views, worst paths, SRAM margin, gate-level runs, equivalence, XOR
+     - +0.763 ns
+     - 0
+     - +0.081 ns
+     - 0
+     - 0
+     - 359,474 um2
+     - 18_release.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
