@@ -191,7 +191,7 @@ when automatic mode is not wanted. The status registers 0, 6 and 7 read back
 the active code, the enabled codes and the mode settings, and register 1 shows
 acquisition, convergence and the mode of the filter's slot.
 
-From release 1.2.1, ``conv_thr`` leaves reset at 620 and ``restart_thr`` at
+From release 1.2.1, ``conv_thr`` leaves reset at 620 (by a metal-only change in 1.2.1, and in the RTL and the base layers from release 1.3) and ``restart_thr`` at
 1024, the values for a cell with a 10% pilot at the reset ``mu`` of 8, as
 "Carluke-CEQ interface", section "Commands", derives. A controller that serves
 such a cell and keeps ``mu`` at 8 may leave the thresholds packet out: the

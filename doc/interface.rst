@@ -184,7 +184,7 @@ Mode thresholds payload:
    * - 3
      - 15:0
      - ``conv_thr``
-     - 620 (256 up to release 1.2)
+     - 620 (256 up to release 1.2; 620 in metal from 1.2.1, in the base layers from 1.3)
      - filter's next slot boundary
    * - 4
      - 15:0

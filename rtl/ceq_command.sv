@@ -225,7 +225,7 @@ module ceq_command (
       spread_off <= 7'd4;
       geom_on <= 5'd4;
       geom_off <= 5'd2;
-      conv_thr <= 16'd256;
+      conv_thr <= 16'd620;
       restart_thr <= 16'd1024;
       forced_mode <= 2'd0;
     end else begin
