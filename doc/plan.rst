@@ -234,7 +234,9 @@ Convergence
   error is dominated by the other codes, so S settles near a level set by the
   pilot's share of the power, and the thresholds must be chosen for the cell.
   ``conv_thr`` leaves reset at 620, which stops the update of a cell with a 10%
-  pilot at the reset ``mu`` of 8 (256 up to release 1.2, which never stops it).
+  pilot at the reset ``mu`` of 8 (256 up to release 1.2, which never stops it;
+  620 from release 1.2.1 by a metal-only change, and in the RTL and base layers
+  from release 1.3).
 
 Despreader and output
 ---------------------
@@ -722,7 +724,7 @@ and the scan flops add 33,188 um2, which gives a core area of 3,604,966 um2,
 a core of 2,246.64 x 1,604.80 um, and with a 12 um margin around it a die of
 2,270.56 x 1,626.56 um (3,693,202 um2).
 The RTL was frozen at commit 3b7bec6, and the outline with it. A later change
-of the RTL needs a reason from a report, a review or a failing test. Three have
+of the RTL needs a reason from a report, a review or a failing test. Four have
 been made since. At commit 16e3486 ``cmd_ready`` leaves reset with the command
 parser (design review C4). At commit abd7d9f the update's step-size buffer is
 cleared by reset (design review E1), and release 1.1 carries this into the
@@ -734,7 +736,9 @@ within the same outline. Release 1.2.1 changes the reset value of ``conv_thr``
 from 256 to 620 by a metal-only ECO on the routed layout of release 1.2. rtl/
 stays as released, the change is a patch in eco/ that the build applies to a
 copy, and six spare inverter pairs carry it (section "Metal-only change of
-release 1.2.1").
+release 1.2.1"). At commit 6b58bb9 the value of 620 goes into rtl/ for release
+1.3, which builds the layout anew within the outline and pins of release 1.2,
+with the spare plan of section "Spare cells".
 
 Each macro turns the port whose paths bind towards the band. The SRAM has its
 read port (dout1, clk1) on the top edge and its write port (din0, clk0,
@@ -752,28 +756,111 @@ to met4. The power grid has met1 rails, met4 stripes, and met5 straps that
 cross the macros and join their met4 supply pins. The block's supply pins are
 the met5 straps at the west and east edges.
 
-Twelve clusters of spare cells are spread over the free core area, at the
-points of a 16 x 12 grid outside the macro halos that lie farthest from each
-other. Each cluster holds two of each of inv_2, buf_2, nand2_2, nor2_2, and2_2,
-or2_2, xor2_2, mux2_2, a21oi_2, o21ai_2 and sdfrtp_1, 22 cells on a tie cell of
-its own that holds every input low (264 cells, about 1% of the logic cells).
-The logic spares are ``dont_touch``. The spare flip-flops are not, because the
-tree builder stops on a ``dont_touch`` flip-flop, and they stay off the scan
-chains and the clock tree.
+Spare cells
+-----------
 
-Metal-only change of release 1.2.1
-----------------------------------
+Spare cells let a later change of the function go into the metal layers alone.
+Release 1.3 places them by reach. Every flip-flop must have, within a placed
+distance of 150 um, a free spare of each inverting kind and a spare flip-flop,
+so that a reset change, an inverted or gated input, a multiplexer or an added
+term can be made on any register within the slew limit at ss.
+
+The reach comes from the slews that the metal-only change of release 1.2.1
+measured at ss (run 17). The weak leg of such a change is the one driven by a
+cell of the design: the a22o_1 or o22a_1 ahead of D, or the flip-flop's own Q
+with its scan load, each into one spare input. Over 205 to 430 um of route
+those legs read 0.73 to 1.27 ns, which a straight line of 0.20 ns plus 2.6 ps
+per um of route covers within 0.08 ns. The spare's own leg back, from an inv_2
+or nand2_2, read 0.43 to 0.83 ns over 250 to 420 um and does not bind. The
+plan holds a margin of 0.3 ns under the 1 ns limit, which allows 190 um of
+route on the weak leg::
+
+   route length  <= (1.0 - 0.3 - 0.20) ns / 2.6 ps/um = 190 um
+   reach         =  190 um / 1.1 - 20 um = 150 um
+
+The changed nets of run 17 were 0.96 to 1.08 times the half-perimeter of their
+placed pins, so 1.1 is taken as the ratio of route length to placed distance.
+The 20 um allow for the register's own loads and driver, which stand beside it.
+Distances are Manhattan, between cell centres.
+
+The flow chooses the cluster sites after global placement, from the flip-flops
+as placed. A greedy cover picks, from the flip-flop positions on a 10 um grid,
+the site that covers the most flip-flops not yet covered within 120 um, until
+every flip-flop is covered. The 30 um left to the reach take the span of a
+cluster (20 x 8.2 um) and the moves of legalization and repair. A flip-flop that
+global placement leaves over a macro counts at the macro's nearest edge, and
+where a flip-flop's own point has no room for a cluster (beside a macro halo or
+the core's edge), the nearest point with room is taken. Every site so stands
+among flip-flops, and none stands where no logic lies within reach. The layout
+of run 19 has 63 clusters.
+
+Each cluster holds 15 spare cells on a tie cell of its own, which holds every
+input low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - inv_2 (2), nand2_2, nor2_2, a21oi_2, o21ai_2
+     - an inverter ahead of D, an inverted or gated input; the small input suits a weak driver
+   * - inv_4 (2), nand2_4
+     - an inverter behind Q that drives the functional loads back over the reach
+   * - and2_2, or2_2, mux2_2, xor2_2, buf_4
+     - a gated or selected input, an added term, a repeater
+   * - sdfrtp_1
+     - a spare register, with reset
+
+A nand2, nor2, a21oi or o21ai serves as an inverter with its other inputs on
+the tie net or joined to the used one. A cluster thus has nine inverting cells
+and serves a reset change of three registers with the preferred kinds, and a
+fourth with the others. A change of a wider register takes spares from the
+clusters around it. In run 19 the nearest other cluster lies 30 to 170 um away for three clusters in four (120 um at the median).
+
+A cluster takes 145.1 um2 (53.4 um of row), so the 63 clusters of run 19 take
+9,144 um2, 2.6% of the 357,184 um2 of standard cells, against 2,718 um2 (0.8%)
+for the twelve clusters of release 1.2. On the core of 3,605,408 um2 that is
+0.25 points of utilization. The layout of run 19 came to 46.9%, against 47.0%
+for release 1.2, because repair and the clock trees came out smaller.
+
+The logic spares are ``dont_touch``. The spare flip-flops are not, because the
+tree builder stops on a ``dont_touch`` flip-flop. The spares stay off the scan
+chains and outside the clock tree, since the clock pin of a spare flip-flop is
+tied low. A change that uses a spare flip-flop on a gated clock takes the clock
+from the nearest leaf of that gate's branch, which adds a load to that leaf and
+moves its arrival by a few ps.
+
+``make spare-reach`` checks the routed layout. For every flip-flop it gives the
+placed distance to the nearest free spare of each inverting kind and to the
+nearest spare flip-flop, and it fails on any beyond the reach. On the final
+DEF of release 1.2 it fails, with 4,052 of 5,232 flip-flops beyond 150 um and
+the ``conv_thr`` registers 232 to 312 um from their farthest kind.
+
+Metal-only changes
+------------------
+
+A metal-only change starts from the routed database of a named release, which
+the whole flow rebuilds and which must match that release's final DEF by its
+sha256 (eco/release_1.3.sha256 for release 1.3). A change file names the
+registers to invert, and a patch in eco/ changes a copy of the RTL to match.
+Each register gets a pair of spare inverters, one ahead of D and one behind Q,
+and the second drives the functional loads alone, so the flip-flop holds the
+complement and its reset value turns. The scan data input of the next
+flip-flop in the chain stays on Q, so the chains shift as before. The stage
+takes the nearest free spares: for the leg ahead of D an inv_2 or nand2_2
+first, and for the leg behind Q an inv_4 or nand2_4 first, with other
+inverting kinds counted 10 to 40 um farther. The changed nets are routed while
+every other wire and the metal fill are held, so that nothing else moves.
+
+Release 1.2.1
+~~~~~~~~~~~~~
 
 The six bits of ``conv_thr`` whose reset value differs between 256 and 620
-(bits 2, 3, 5, 6, 8 and 9) each get a pair of spare inverters. One inverter
-goes ahead of the flip-flop's D and one behind its Q, and the second drives the
-functional loads alone, so the flip-flop holds the complement and its reset
-value turns. The scan data input of the next flip-flop in the chain stays on Q,
-so the chains shift as before. A nor2_2 or a21oi_2 serves as an inverter with
-its other inputs left on the tie net, and a nand2_2 with both inputs joined.
-The inverters come from the two clusters nearest the register (cluster 4 at
-about 260 um and cluster 8 at about 340 um), and the changed nets are routed
-while every other wire and the metal fill are held, so that nothing else
-moves. The round trips are 200 to 420 um long, so the a22o_1 ahead of D, the
-flip-flop's own Q and the weaker spares drive up to 1.28 ns of slew at ss on
-bits 3, 5, 6 and 9, over the 1 ns limit (runs/17_eco.rst).
+(bits 2, 3, 5, 6, 8 and 9) each got a pair of spare inverters from release
+1.2's clusters. A nor2_2 or a21oi_2 served as an inverter with its other
+inputs left on the tie net, and a nand2_2 with both inputs joined. The
+inverters came from the two clusters nearest the register (cluster 4 at about
+260 um and cluster 8 at about 340 um). The round trips were 200 to 420 um long,
+so the a22o_1 ahead of D, the flip-flop's own Q and the weaker spares drove up
+to 1.28 ns of slew at ss on bits 3, 5, 6 and 9, over the 1 ns limit
+(runs/17_eco.rst). The spare plan of release 1.3 answers that miss.

@@ -113,11 +113,18 @@ set place_padding 1
 set max_fanout 20
 
 # spare cells
-# clusters spread over the standard-cell area for metal-only changes, about 1% of the
-# logic cells, each on its own tie cell
-set spare_clusters 12
+# clusters stand among the placed flip-flops, so that every flip-flop has one within the
+# reach that a metal-only change holds under the slew limit at ss; sites are chosen 30 um
+# inside the reach to leave room for legalization and repair
+set spare_reach 150
+set spare_cover 120
+set spare_width 20
+set spare_rows 3
 set spare_mix {
-  sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__buf_2 2 sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2
-  sky130_fd_sc_hd__and2_2 2 sky130_fd_sc_hd__or2_2 2 sky130_fd_sc_hd__xor2_2 2 sky130_fd_sc_hd__mux2_2 2
-  sky130_fd_sc_hd__a21oi_2 2 sky130_fd_sc_hd__o21ai_2 2 sky130_fd_sc_hd__sdfrtp_1 2
+  sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__inv_4 2 sky130_fd_sc_hd__nand2_2 1 sky130_fd_sc_hd__nand2_4 1
+  sky130_fd_sc_hd__nor2_2 1 sky130_fd_sc_hd__a21oi_2 1 sky130_fd_sc_hd__o21ai_2 1 sky130_fd_sc_hd__and2_2 1
+  sky130_fd_sc_hd__or2_2 1 sky130_fd_sc_hd__xor2_2 1 sky130_fd_sc_hd__mux2_2 1 sky130_fd_sc_hd__buf_4 1
+  sky130_fd_sc_hd__sdfrtp_1 1
 }
+set spare_inverting {inv_2 inv_4 nand2_2 nand2_4 nor2_2 a21oi_2 o21ai_2}
+set spare_flops {sdfrtp_1}

@@ -4,49 +4,37 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# free points on a grid over the core, clear of the macros and their halos
-set points {}
-set columns 16
-set rows 12
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
-    set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
-    set free 1
-    foreach inst [sram_instances] {
-      set box [$inst getBBox]
-      set reach [expr {round(($macro_halo + 10) * $dbu)}]
-      if {$x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
-        set free 0
-      }
-    }
-    if {$free} { lappend points [list $x $y] }
-  }
+# flip-flops as placed, and the places where no cluster fits
+set flops [open $build_dir/spare_flops.tsv w]
+foreach inst [$block getInsts] {
+  if {![regexp {__s?df|__edf} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  puts $flops [format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+close $flops
 
-# clusters as far apart as the free points allow, starting nearest the core's centre
-set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set first [lindex [lsort -integer -index 0 [lmap point $points {
-  list [expr {abs([lindex $point 0] - $center_x) + abs([lindex $point 1] - $center_y)}] {*}$point
-}]] 0]
-set sites [list [lrange $first 1 2]]
-while {[llength $sites] < $spare_clusters} {
-  set best ""
-  set best_distance -1
-  foreach point $points {
-    set nearest ""
-    foreach site $sites {
-      set distance [expr {abs([lindex $point 0] - [lindex $site 0]) + abs([lindex $point 1] - [lindex $site 1])}]
-      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-    }
-    if {$nearest > $best_distance} {
-      set best_distance $nearest
-      set best $point
-    }
-  }
-  lappend sites $best
+set blocked [open $build_dir/spare_blocked.tsv w]
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  puts $blocked [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu) - $macro_halo}] \
+    [expr {[$box yMin] / double($dbu) - $macro_halo}] [expr {[$box xMax] / double($dbu) + $macro_halo}] \
+    [expr {[$box yMax] / double($dbu) + $macro_halo}]]
 }
+close $blocked
+
+# sites from the placed flip-flops, each within the cover distance of a site
+set cluster_height [expr {$spare_rows * $row_height}]
+puts [exec python3 $::env(FLOW_DIR)/spare_sites.py --flops $build_dir/spare_flops.tsv --blocked $build_dir/spare_blocked.tsv \
+  --core [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] \
+  [expr {[$core yMax] / double($dbu)}] --cover $spare_cover --cluster $spare_width $cluster_height \
+  --out $build_dir/spare_sites.tsv]
+set sites {}
+set file [open $build_dir/spare_sites.tsv]
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line x y
+  lappend sites [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+close $file
 
 # cells of each cluster, every input on the cluster's tie cell
 set tie_cell [$db findMaster $tie_master]
@@ -61,6 +49,8 @@ foreach site $sites {
   [$tie findITerm LO] connect $low
   lappend spares $tie
   set offset 0
+  set column [$tie_cell getWidth]
+  set row 0
   foreach {master_name count} $spare_mix {
     set master [$db findMaster $master_name]
     regsub {^sky130_fd_sc_hd__} $master_name {} kind
@@ -69,9 +59,15 @@ foreach site $sites {
       foreach term [$inst getITerms] {
         if {[$term isInputSignal]} { $term connect $low }
       }
-      $inst setLocation [expr {$x + ($offset % 6) * round(6 * $dbu)}] [expr {$y + ($offset / 6) * round($row_height * $dbu)}]
+      set width [[$inst getMaster] getWidth]
+      if {$column + $width > round($spare_width * $dbu)} {
+        set column 0
+        incr row
+      }
+      $inst setLocation [expr {$x + $column}] [expr {$y + $row * round($row_height * $dbu)}]
       $inst setPlacementStatus PLACED
       lappend spares $inst
+      incr column $width
       incr offset
     }
   }

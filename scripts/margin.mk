@@ -40,12 +40,11 @@ power-report:
 	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --out $(CHECKS)/power/power.txt --title "$(POWER_TITLE)"
 
 # spare cells by cluster, with their leakage from the sign-off run
-SPARE_CLUSTERS := $(shell sed -n 's/^set spare_clusters //p' flow/settings.tcl)
 .PHONY: spare-report
 spare-report:
 	@mkdir -p $(CHECKS)/spares
 	python3 scripts/spare_report.py --def $(CHECK_DEF) --instances $(POWER_SIGNOFF)/power/instances.tsv \
-	  --least $(SPARE_CLUSTERS) > $(CHECKS)/spares/spares.txt || { cat $(CHECKS)/spares/spares.txt; exit 1; }
+	  --least $$(wc -l < $(FLOW_BUILD)/spare_sites.tsv) > $(CHECKS)/spares/spares.txt || { cat $(CHECKS)/spares/spares.txt; exit 1; }
 	@cat $(CHECKS)/spares/spares.txt
 
 # the layout with its clock gates and spare clusters marked
