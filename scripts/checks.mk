@@ -16,7 +16,7 @@ SCAN_MODELS := tb/scan/cells.v tb/models/$(SRAM).v
 ARRIVALS := $(foreach corner,$(CLOCK_CORNERS),--arrivals $(firstword $(subst _, ,$(corner))) $(CHECKS)/clocks/arrivals_$(corner).tsv)
 OWN_CHECKS := check-utilization check-hold-buffers check-clocks check-offsets check-scan check-fourstate \
   check-fourstate-synthesis check-fourstate-layout check-random-start check-fourstate-bench check-symbols check-gating \
-  check-survivors
+  check-survivors check-conv-reset check-conv-reset-gate spare-reach
 
 include tools/fourstate.mk
 include tools/randomstart.mk
@@ -178,7 +178,7 @@ gating-check-test:
 	$(call gating_case,read)
 	$(call gating_case,write)
 
-own-check-tests: check-random-start-test gate-run-test gating-check-test check-survivors-test
+own-check-tests: check-random-start-test gate-run-test gating-check-test check-survivors-test spare-reach-test
 	$(call expect_failure,utilization,tests/cases/utilization/bad.expected,\
 	  python3 scripts/check_utilization.py --def tests/cases/utilization/bad.def --settings flow/settings.tcl)
 	$(call expect_failure,hold_buffers,tests/cases/hold/bad.expected,\
