@@ -78,7 +78,7 @@ $(B)/place_global.key: $(B)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW
 $(B)/5_1_global.odb: $(B)/place_global.key
 	$(call run_layout,place,5_1_global,PLACE_PART=global)
 
-$(B)/place.key: $(B)/5_1_global.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
+$(B)/place.key: $(B)/5_1_global.odb flow/place.tcl flow/spares.tcl flow/spare_sites.py $(FLOW_COMMON) FORCE
 	$(call key)
 $(B)/5_place.odb: $(B)/place.key
 	$(call run_layout,place,5_place,PLACE_PART=detail)
@@ -179,23 +179,6 @@ runs/routed.png: $(B)/final.odb flow/image_routed.tcl
 	$(FLOW_ENV) IMAGE_DEF=$(B)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/image_routed.tcl > $(B)/image_routed.log 2>&1 || { tail -20 $(B)/image_routed.log; exit 1; }
 
-# Release 1.2.1, the default, is the metal-only change on release 1.2's layout: the
-# whole flow rebuilds release 1.2, its final DEF is checked against the released one,
-# and the change, its own sign-off configuration and the checks and reports on its
-# layout follow. RELEASE=1.2 signs off and reports on the whole flow's layout, as
-# release 1.2 was. A release run sets SIGNOFF_FLAGS=--release, which the sign-off
-# takes without --record.
-RELEASE ?= 1.2.1
-ifneq ($(RELEASE),1.2)
-CHECK_DEF ?= build/eco/final.def
-PARASITICS ?= build/signoff/ceq-eco/parasitics
-POWER_SIGNOFF ?= build/signoff/ceq-eco
-FLOW_BUILD ?= build/eco
-GATE_DEF ?= build/eco/final.def
-HANDOFF_DEF ?= build/eco/final.def
-HANDOFF_REPORT ?= build/signoff/ceq-eco/report.json
-endif
-
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
@@ -205,20 +188,12 @@ include scripts/margin.mk
 include scripts/eco.mk
 include scripts/conv_reset.mk
 include scripts/eco_compare.mk
+include scripts/spare_reach.mk
 
 # the whole sign-off on the final layout, then the project's own checks; both verdicts
-# are printed, and the target fails if either failed
+# are printed, and the target fails if either failed. A release run sets
+# SIGNOFF_FLAGS=--release, which the sign-off takes without --record.
 SIGNOFF_FLAGS ?= --record
-ifeq ($(RELEASE),1.2)
-SIGNOFF_CONFIG := signoff/ceq.toml
-SIGNOFF_INPUTS := $(B)/final.gds
-SIGNOFF_CHECKS :=
-else
-SIGNOFF_CONFIG := signoff/ceq_eco.toml
-SIGNOFF_INPUTS := $(B)/final.gds $(E)/final.gds eco-synth
-SIGNOFF_CHECKS := DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_NETLIST=$(ECO_DIR)/synth/synth.v \
-  OWN_CHECKS="$(OWN_CHECKS) $(ECO_OWN_CHECKS)"
-endif
-signoff: $(SIGNOFF_INPUTS)
-	@status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  || status=1; $(MAKE) own-checks $(SIGNOFF_CHECKS) || status=1; exit $$status
+signoff: $(B)/final.gds
+	@status=0; signoff run signoff/ceq.toml -D build=$(BUILD_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) own-checks || status=1; exit $$status

@@ -20,28 +20,63 @@ if {$::env(ECO_PART) eq "route"} {
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 
-# conv_thr bits whose reset value moves from 256 to 620, each with the spare inverter
-# ahead of D and the one behind Q. Only cluster 4 lies within the 280 um or so over
-# which the a22o_1 ahead of D and the flip-flop's own Q stay under 1 ns of slew at ss,
-# and of its spares inv_2 and nand2_2 drive such a round trip back, and nor2_2 only the
-# shortest. Those go to the registers nearest it; bits 3, 5 and 6 take what is left
-# there and in cluster 8, and miss the slew limit
-set inverted_registers {
-  2 {spare_4_inv_2_0 spare_4_inv_2_1}
-  8 {spare_4_nor2_2_0 spare_4_nand2_2_0}
-  9 {spare_4_nor2_2_1 spare_4_nand2_2_1}
-  6 {spare_4_a21oi_2_0 spare_8_nand2_2_1}
-  3 {spare_8_inv_2_0 spare_8_inv_2_1}
-  5 {spare_8_nor2_2_0 spare_8_nand2_2_0}
-}
+# the change names the registers to invert, as output nets
+source $::env(ECO_CHANGE)
 
 # spare kinds that serve as an inverter, with the pins that take the input; the other
 # inputs stay on the cluster's tie net
 set inverter_kinds {
   inv_2   {A}
+  inv_4   {A}
   nand2_2 {A B}
+  nand2_4 {A B}
   nor2_2  {A}
   a21oi_2 {B1}
+  o21ai_2 {A1 B1}
+}
+
+# the leg ahead of D is driven by the register's own logic, so it wants a small input,
+# and the leg behind Q drives the functional loads, so it wants a strong output; the
+# figures are the um that a spare of the other kinds is counted farther
+set leg_penalty {
+  d {inv_2 0 nand2_2 0 inv_4 10 nand2_4 10 nor2_2 30 a21oi_2 30 o21ai_2 30}
+  q {inv_4 0 nand2_4 0 inv_2 20 nand2_2 20 nor2_2 40 a21oi_2 40 o21ai_2 40}
+}
+
+proc free_spare {inst} {
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} { return 0 }
+  }
+  return 1
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# the nearest free spare for one leg of register flop
+proc nearest_spare {flop leg} {
+  global block leg_penalty taken
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [centre $flop] x y
+  set best ""
+  set best_score ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_(.+)_[0-9]+$} [$inst getName] -> kind]} continue
+    if {![dict exists $leg_penalty $leg $kind] || [info exists taken([$inst getName])] || ![free_spare $inst]} continue
+    lassign [centre $inst] sx sy
+    set score [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu) + [dict get $leg_penalty $leg $kind]}]
+    if {$best eq "" || $score < $best_score} {
+      set best $inst
+      set best_score $score
+    }
+  }
+  if {$best eq ""} { error "no free spare inverter for [$flop getName]" }
+  set taken([$best getName]) 1
+  return $best
 }
 
 proc spare_kind {inst} {
@@ -106,20 +141,21 @@ proc functional_loads {net flop} {
 # the change: an inverter ahead of D and one behind Q, so the register holds the
 # complement and its reset value turns
 set touched_nets {}
-dict for {bit spares} $inverted_registers {
-  set name "u_command.conv_thr\\\[$bit\\\]"
+foreach name $inverted_registers {
+  set stem eco_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
   set flop [flop_of_net $name]
   set q_net [$block findNet $name]
   set d_term [$flop findITerm D]
   set d_net [$d_term getNet]
   set loads [functional_loads $q_net $flop]
-  lassign [lmap spare $spares { $block findInst $spare }] d_spare q_spare
+  set d_spare [nearest_spare $flop d]
+  set q_spare [nearest_spare $flop q]
 
   $d_term disconnect
-  $d_term connect [wire_inverter $d_spare [spare_kind $d_spare] $d_net eco_conv_thr_${bit}_d]
+  $d_term connect [wire_inverter $d_spare [spare_kind $d_spare] $d_net ${stem}_d]
 
   foreach term $loads { $term disconnect }
-  set value [wire_inverter $q_spare [spare_kind $q_spare] $q_net eco_conv_thr_${bit}_q]
+  set value [wire_inverter $q_spare [spare_kind $q_spare] $q_net ${stem}_q]
   foreach term $loads { $term connect $value }
 
   puts "eco: $name ([[$flop getMaster] getName]), D through [$d_spare getName], Q through [$q_spare getName] to [llength $loads] loads"
@@ -131,7 +167,7 @@ foreach net $touched_nets {
 }
 
 set registers [open $eco_dir/inverted_registers.txt w]
-foreach bit [dict keys $inverted_registers] { puts $registers "u_command.conv_thr\[$bit\]" }
+foreach name $inverted_registers { puts $registers [string map {\\ ""} $name] }
 close $registers
 write_def $eco_dir/edited.def
 set changed [open $eco_dir/changed_nets.txt w]

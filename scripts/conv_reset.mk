@@ -1,11 +1,12 @@
 # conv_reset: conv_thr's reset value of 620 stops the update without a thresholds packet;
-# release 1.2's rtl must fail, with the lines of base.expected
+# release 1.2's reset value, which the trial patch in eco/ puts back in a copy of the rtl,
+# must fail with the lines of base.expected
 
 CONV_RESET_DIR := $(abspath build/checks/conv_reset)
 CONV_RESET_CASE := tests/cases/conv_reset
-# the ECO layout's netlist, and release 1.2's from build/flow/final.def
-CONV_RESET_NETLIST ?= $(abspath build/eco/layout.v)
-CONV_RESET_BASE_NETLIST ?= $(abspath build/checks/gate_run/layout/layout.v)
+# the layout's netlist, and that of the trial change on it, which turns the reset value back
+CONV_RESET_NETLIST ?= $(abspath build/checks/gate_run/layout/layout.v)
+CONV_RESET_BASE_NETLIST ?= $(abspath build/eco/layout.v)
 CONV_RESET_THREADS ?= 4
 CONV_RESET_TIMEOUT ?= 900
 CONV_RESET_GATE_WALL_LIMIT ?= 1800
@@ -54,13 +55,13 @@ conv_reset_run = ( cd $(2) || exit 1; start=$$(date +%s.%N); \
   then echo "conv_reset $(3): PASS in $$wall s"; \
   else echo "conv_reset $(3): FAIL with exit $$status in $$wall s, see $(2)/run.log"; exit 1; fi )
 
-check-conv-reset: eco-rtl
-	$(call conv_reset_bench,$(ECO_RTL_FILES),$(CONV_RESET_DIR)/eco)
-	$(call conv_reset_folder,$(CONV_RESET_DIR)/eco)
-	@$(call conv_reset_run,$(CONV_RESET_DIR)/eco/obj/bench,$(CONV_RESET_DIR)/eco,on the patched rtl in $(ECO_DIR)/rtl)
+check-conv-reset:
+	$(call conv_reset_bench,$(RELEASED_RTL_FILES),$(CONV_RESET_DIR)/rtl)
+	$(call conv_reset_folder,$(CONV_RESET_DIR)/rtl)
+	@$(call conv_reset_run,$(CONV_RESET_DIR)/rtl/obj/bench,$(CONV_RESET_DIR)/rtl,on rtl/)
 
-check-conv-reset-test:
-	$(call conv_reset_bench,$(RELEASED_RTL_FILES),$(CONV_RESET_DIR)/rel12)
+check-conv-reset-test: eco-rtl
+	$(call conv_reset_bench,$(ECO_RTL_FILES),$(CONV_RESET_DIR)/rel12)
 	$(call conv_reset_folder,$(CONV_RESET_DIR)/rel12)
 	$(call expect_failure,conv_reset_rel12,$(CONV_RESET_CASE)/base.expected,\
 	  $(call conv_reset_run,$(CONV_RESET_DIR)/rel12/obj/bench,$(CONV_RESET_DIR)/rel12,on release 1.2 rtl))

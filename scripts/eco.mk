@@ -1,9 +1,14 @@
-# Release 1.2.1: a metal-only change on release 1.2's routed layout. The RTL stays as
-# released; the patches in eco/ are applied to a copy in $(ECO_DIR), whose design
-# description names the copy in place of rtl/.
+# A metal-only change on a released layout. The base is named by ECO_BASE, whose final
+# DEF, rebuilt by the whole flow, must match eco/release_$(ECO_BASE).sha256. ECO_CHANGE
+# names the registers that the change inverts, and ECO_PATCHES the RTL that goes with
+# it, applied to a copy in $(ECO_DIR) whose design description names the copy.
+# The defaults are the trial of release 1.3's spare plan, which turns conv_thr's reset
+# value back to 256; it is no release.
+ECO_BASE ?= 1.3
+ECO_CHANGE ?= eco/trial_conv_thr_256.tcl
+ECO_PATCHES ?= eco/trial_conv_thr_256.patch
 ECO_DIR ?= build/eco
 E := $(abspath $(ECO_DIR))
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RELEASED_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO_RTL_FILES := $(addprefix $(ECO_DIR)/,$(RELEASED_RTL_FILES))
 ECO_DESIGN_JSON := $(ECO_DIR)/design.json
@@ -26,26 +31,25 @@ $(ECO_DESIGN_JSON): design.json $(E)/rtl.done
 	design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
 	json.dump(design, open(sys.argv[3], "w"), indent=2)' design.json $(ECO_DIR) $@
 
-# release 1.2's layout, rebuilt by the whole flow, must be the one released
+# the base layout, rebuilt by the whole flow, must be the one released
 .PHONY: eco-base
 eco-base: $(E)/base.checked
-$(E)/base.checked: $(B)/final.odb eco/release_1.2.sha256
+$(E)/base.checked: $(B)/final.odb eco/release_$(ECO_BASE).sha256
 	@mkdir -p $(@D)
-	@cd $(B) && sha256sum --quiet --check $(abspath eco/release_1.2.sha256) \
-	  || { echo "eco: $(BUILD_DIR)/final.def is not release 1.2's layout"; exit 1; }
-	@echo "eco: $(BUILD_DIR)/final.def matches release 1.2 ($$(cut -c1-12 eco/release_1.2.sha256))"
+	@cd $(B) && sha256sum --quiet --check $(abspath eco/release_$(ECO_BASE).sha256) \
+	  || { echo "eco: $(BUILD_DIR)/final.def is not release $(ECO_BASE)'s layout"; exit 1; }
+	@echo "eco: $(BUILD_DIR)/final.def matches release $(ECO_BASE) ($$(cut -c1-12 eco/release_$(ECO_BASE).sha256))"
 	@touch $@
 
-# the change in metal on release 1.2's routed database: the edit, the changed nets
+# the change in metal on the base's routed database: the edit, the changed nets
 # routed in a copy that holds every other wire, and their routing spliced back
 .PHONY: eco-layout eco-gds
 eco-layout: $(E)/final.odb
 eco-gds: $(E)/final.gds
-ECO_ENV := ECO_DIR=$(E) ECO_START=$(B)/final.odb ECO_HOOKS=$(abspath tools/eco_hooks.tcl)
+ECO_ENV := ECO_DIR=$(E) ECO_START=$(B)/final.odb ECO_HOOKS=$(abspath tools/eco_hooks.tcl) ECO_CHANGE=$(abspath $(ECO_CHANGE))
 
-$(E)/layout.key: $(E)/base.checked $(B)/final.odb flow/metal_eco.tcl flow/metal_eco_finish.tcl flow/eco_def.py \
-  tools/eco_hooks.tcl \
-  $(LATE_COMMON) $(FLOW_COMMON) FORCE
+$(E)/layout.key: $(E)/base.checked $(B)/final.odb $(ECO_CHANGE) flow/metal_eco.tcl flow/metal_eco_finish.tcl \
+  flow/eco_def.py tools/eco_hooks.tcl $(LATE_COMMON) $(FLOW_COMMON) FORCE
 	$(call key)
 $(E)/edited.def: $(E)/layout.key
 	$(call run_layout,metal_eco,eco_edit,$(ECO_ENV) ECO_PART=edit)
@@ -95,13 +99,11 @@ $(E)/layout.v: $(E)/final.def scripts/layout_netlist.tcl
 	@$(FLOW_ENV) CHECK_DEF=$(E)/final.def OUT=$@ openroad -exit -no_init scripts/layout_netlist.tcl \
 	  > $(E)/layout.log 2>&1 || { tail -20 $(E)/layout.log; rm -f $@; exit 1; }
 
-# own checks that the change adds to those of every release
-ECO_OWN_CHECKS := check-conv-reset check-conv-reset-gate gds-xor eco-equivalence
-
-# the sign-off's function checks on the patched copy, for CI
-.PHONY: eco-function
-eco-function: $(ECO_DESIGN_JSON)
-	signoff run signoff/ceq_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function
+# the slew of the changed nets by the sign-off's electrical check, in a folder of its own
+.PHONY: eco-electrical
+eco-electrical: $(E)/final.gds $(E)/lib/$(SRAM).lef
+	signoff run signoff/ceq.toml -D build=$(ECO_DIR) --only electrical --out build/signoff/eco-electrical -v \
+	  > $(E)/electrical.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)|slew' $(E)/electrical.log; exit $$status
 
 # the views read the SRAM's run-time views beside the layout
 $(E)/lib/%: $(B)/lib/%
@@ -118,3 +120,17 @@ eco-equivalence-bad: $(E)/final.def
 	python3 scripts/eco_normalize.py --netlist $(E)/final.func.v --registers $$(cat $(E)/inverted_registers.txt) \
 	  --keep-reset "$$(head -1 $(E)/inverted_registers.txt)" --out $(ECO_EQUIVALENCE)/bad_reset.v
 	$(call run_netlist_equivalence,$(ECO_EQUIVALENCE)/bad_reset.v,$(E)/final.func.v,$(ECO_EQUIVALENCE)/bad_reset)
+
+# the slew at ss of each changed net's pins, from that sign-off run's own layout and extraction
+.PHONY: eco-slews eco-trial
+eco-slews:
+	@test -f build/signoff/eco-electrical/report.json || { echo "eco-slews: run make eco-electrical first"; exit 1; }
+	@SIGNOFF_RUN=build/signoff/eco-electrical SLOW_LIB=$(SLOW_LIB) SRAM_LIB_KIT=$(SRAM_LIB_KIT) SDC_FUNC=$(SDC_FUNC) \
+	  CHANGED=$(E)/changed_nets.txt OUT=$(E)/slews.txt openroad -exit -no_init scripts/eco_slews.tcl > $(E)/slews.log 2>&1 \
+	  || { tail -20 $(E)/slews.log; exit 1; }
+	@cat $(E)/slews.txt
+
+# the trial of the spare plan, which make signoff does not run
+eco-trial:
+	$(MAKE) --no-print-directory eco-electrical
+	$(MAKE) --no-print-directory eco-slews
