@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Distance from every flip-flop of a layout to the nearest free spare cell of each listed kind."""
+"""Distance from every flip-flop of a layout to the nearest free spare cell of each listed kind,
+held to the reach of the cells that drive the legs to and from the spare."""
 
 import argparse
 import bisect
@@ -19,6 +20,73 @@ PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*
 SIDEWAYS = {"E", "W", "FE", "FW"}
 WORST_SHOWN = 10
 BEYOND_SHOWN = 40
+DRIVERS_SHOWN = 15
+
+# a route of the legs file becomes a placed centre-to-centre distance
+ROUTE_DETOUR = 1.1
+ROUTE_PIN_ALLOWANCE = 20
+
+
+def placed_reach(route):
+    return route / ROUTE_DETOUR - ROUTE_PIN_ALLOWANCE
+
+
+def read_legs(path):
+    routes = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != 3:
+                    raise ValueError
+                route = float(fields[1])
+            except ValueError:
+                raise CheckError(f"{path} line {number} is not master, route and bound: {line.strip()}")
+            if fields[0] in routes:
+                raise CheckError(f"{path} gives {fields[0]} twice")
+            routes[fields[0]] = route
+    if not routes:
+        raise CheckError(f"{path} holds no legs")
+    return routes
+
+
+def leg_reach(legs, master, role):
+    name = master[len(PREFIX):] if master.startswith(PREFIX) else master
+    if name not in legs:
+        raise CheckError(f"{name} ({role}) is not in the legs file")
+    return placed_reach(legs[name])
+
+
+def read_lef_pins(paths):
+    """Direction of every pin of every macro."""
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro = words[1]
+                    pins[macro] = {}
+                elif macro is None:
+                    continue
+                elif words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin is not None and len(words) > 1:
+                    pins[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    if not pins:
+        raise CheckError(f"no macros in {' '.join(paths)}")
+    return pins
 
 
 def section_count(line, name):
@@ -28,109 +96,159 @@ def section_count(line, name):
     return int(words[1])
 
 
-def read_layout(path):
-    """Units, every component, and the nets that each spare cell has a pin on."""
-    units = None
-    components = None
-    spare_nets = {}
-    net_count = None
-    with open(path) as handle:
-        lines = iter(handle)
-        for line in lines:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                match = re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line)
-                if not match:
-                    raise CheckError(f"unreadable units: {line.strip()}")
-                units = int(match.group(1))
-            elif line.startswith("COMPONENTS "):
-                components = read_component_section(lines, section_count(line, "COMPONENTS"))
-            elif line.startswith("NETS "):
-                net_count = read_net_section(lines, section_count(line, "NETS"), spare_nets)
-    if units is None:
-        raise CheckError("no UNITS DISTANCE MICRONS line")
-    if components is None:
-        raise CheckError("no COMPONENTS section")
-    if net_count is None:
-        raise CheckError("no NETS section")
-    return units, components, spare_nets
+class Layout:
+    def __init__(self, lef_pins):
+        self.lef_pins = lef_pins
+        self.units = None
+        self.components = None
+        self.masters = {}
+        self.flop_names = set()
+        self.spare_nets = {}
+        self.d_nets = {}
+        self.net_count = None
 
+    def read(self, path):
+        with open(path) as handle:
+            lines = iter(handle)
+            for line in lines:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    match = re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line)
+                    if not match:
+                        raise CheckError(f"unreadable units: {line.strip()}")
+                    self.units = int(match.group(1))
+                elif line.startswith("COMPONENTS "):
+                    self.read_components(lines, section_count(line, "COMPONENTS"))
+                elif line.startswith("NETS "):
+                    if self.components is None:
+                        raise CheckError("NETS ahead of COMPONENTS")
+                    self.read_nets(lines, section_count(line, "NETS"))
+        if self.units is None:
+            raise CheckError("no UNITS DISTANCE MICRONS line")
+        if self.components is None:
+            raise CheckError("no COMPONENTS section")
+        if self.net_count is None:
+            raise CheckError("no NETS section")
 
-def read_component_section(lines, expected):
-    components = []
-    statement = ""
-    for line in lines:
-        text = line.strip()
-        if not text or text.startswith("#"):
-            continue
-        if text == "END COMPONENTS":
-            if statement:
-                raise CheckError(f"component without its closing ';': {statement[:120]}")
-            if len(components) != expected:
-                raise CheckError(f"COMPONENTS says {expected} and the section holds {len(components)}")
-            return components
-        statement = f"{statement} {text}" if statement else text
-        if not statement.endswith(";"):
-            continue
-        match = COMPONENT.match(statement)
-        if not match:
-            raise CheckError(f"unreadable component: {statement[:120]}")
-        place = PLACEMENT.search(match.group(3))
-        components.append((match.group(1), match.group(2),
-                           (int(place.group(1)), int(place.group(2)), place.group(3)) if place else None))
+    def read_components(self, lines, expected):
+        components = []
         statement = ""
-    raise CheckError("COMPONENTS section without END COMPONENTS")
+        for line in lines:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            if text == "END COMPONENTS":
+                if statement:
+                    raise CheckError(f"component without its closing ';': {statement[:120]}")
+                if len(components) != expected:
+                    raise CheckError(f"COMPONENTS says {expected} and the section holds {len(components)}")
+                self.components = components
+                return
+            statement = f"{statement} {text}" if statement else text
+            if not statement.endswith(";"):
+                continue
+            match = COMPONENT.match(statement)
+            if not match:
+                raise CheckError(f"unreadable component: {statement[:120]}")
+            name, master = match.group(1), match.group(2)
+            place = PLACEMENT.search(match.group(3))
+            components.append((name, master, (int(place.group(1)), int(place.group(2)), place.group(3)) if place else None))
+            self.masters[name] = master
+            if FLOP.match(master) and not name.startswith("spare_"):
+                self.flop_names.add(name)
+            statement = ""
+        raise CheckError("COMPONENTS section without END COMPONENTS")
 
+    def read_nets(self, lines, expected):
+        count = 0
+        net = None
+        pins = []
+        in_pins = False
+        pin = None
+        for line in lines:
+            # wiring is skipped unread
+            if not in_pins and line.lstrip()[:1] not in ("-", "E"):
+                continue
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "END" and words[1:2] == ["NETS"]:
+                if in_pins or pin is not None:
+                    raise CheckError(f"net {net} ends inside its pins")
+                if count != expected:
+                    raise CheckError(f"NETS says {expected} and the section holds {count}")
+                self.net_count = count
+                return
+            if words[0] == "-":
+                if in_pins or pin is not None or len(words) < 2:
+                    raise CheckError(f"unreadable net line: {line.strip()[:120]}")
+                count += 1
+                net = words[1]
+                pins = []
+                in_pins = True
+                words = words[2:]
+            if not in_pins:
+                continue
 
-def read_net_section(lines, expected, spare_nets):
-    count = 0
-    net = None
-    in_pins = False
-    pin = None
-    for line in lines:
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        if words[0] == "END" and words[1:2] == ["NETS"]:
-            if pin is not None:
-                raise CheckError(f"net {net} ends inside a pin")
-            if count != expected:
-                raise CheckError(f"NETS says {expected} and the section holds {count}")
-            return count
-        if words[0] == "-":
-            if pin is not None or len(words) < 2:
-                raise CheckError(f"unreadable net line: {line.strip()[:120]}")
-            count += 1
-            net = words[1]
-            in_pins = True
-            words = words[2:]
-        if not in_pins:
-            continue
+            for word in words:
+                if pin is not None:
+                    if word != ")":
+                        pin.append(word)
+                        continue
+                    if len(pin) != 2:
+                        raise CheckError(f"unreadable pin of net {net}: ( {' '.join(pin)} )")
+                    pins.append(pin)
+                    pin = None
+                elif word == "(":
+                    pin = []
+                elif word in ("+", ";"):
+                    in_pins = False
+                    self.add_net(net, pins)
+                    break
+                else:
+                    raise CheckError(f"unreadable net line: {line.strip()[:120]}")
+        raise CheckError("NETS section without END NETS")
 
-        for word in words:
-            if pin is not None:
-                if word != ")":
-                    pin.append(word)
-                    continue
-                if len(pin) < 2:
-                    raise CheckError(f"unreadable pin of net {net}: ( {' '.join(pin)} )")
-                if pin[0].startswith("spare_"):
-                    spare_nets.setdefault(pin[0], set()).add(net)
-                pin = None
-            elif word == "(":
-                pin = []
-            elif word in ("+", ";"):
-                in_pins = False
-                break
-            else:
-                raise CheckError(f"unreadable net line: {line.strip()[:120]}")
-    raise CheckError("NETS section without END NETS")
+    def add_net(self, net, pins):
+        flops = []
+        for instance, pin in pins:
+            if instance.startswith("spare_"):
+                self.spare_nets.setdefault(instance, set()).add(net)
+            elif pin == "D" and instance in self.flop_names:
+                flops.append(instance)
+        if not flops:
+            return
+
+        drivers = []
+        port = False
+        for instance, pin in pins:
+            if instance == "PIN":
+                port = True
+                continue
+            master = self.masters.get(instance)
+            if master is None:
+                raise CheckError(f"net {net} has a pin on {instance}, which is not a component")
+            if master not in self.lef_pins:
+                raise CheckError(f"{master} of {instance} is not in the LEF")
+            direction = self.lef_pins[master].get(pin)
+            if direction is None:
+                raise CheckError(f"pin {pin} of {master} ({instance}) has no direction in the LEF")
+            if direction == "OUTPUT":
+                drivers.append(master)
+        if len(drivers) > 1:
+            raise CheckError(f"net {net} has {len(drivers)} drivers")
+        if not drivers and not port:
+            raise CheckError(f"net {net} on the D pin of {flops[0]} has no driver")
+        for flop in flops:
+            if flop in self.d_nets:
+                raise CheckError(f"{flop} has its D pin on two nets")
+            self.d_nets[flop] = (net, drivers[0] if drivers else None)
 
 
 def centre(name, master, place, sizes, units):
     if place is None:
         raise CheckError(f"{name} ({master}) is not placed")
     if master not in sizes:
-        raise CheckError(f"{master} of {name} is not in the cell LEF")
+        raise CheckError(f"{master} of {name} is not in the LEF")
     width, height, _ = sizes[master]
     x, y, orientation = place
     if orientation in SIDEWAYS:
@@ -168,35 +286,71 @@ def flip_flops(count):
     return f"{count} flip-flop" if count == 1 else f"{count} flip-flops"
 
 
-def distance_table(chosen, flops, kinds, distances, clusters_of, reach):
-    width = max([len("flip-flop")] + [len(flops[index][0]) for index in chosen])
-    lines = [f"{'flip-flop':<{width}} " + " ".join(f"{kind:>8}" for kind in kinds) + f" {'cluster':>7}"]
-    for index in chosen:
-        row = [distances[index][kind][0] for kind in kinds]
-        verdict = "  beyond" if any(reach < distance < math.inf for distance in row) else ""
-        lines.append(f"{flops[index][0]:<{width}} " + " ".join(number(distance) for distance in row)
-                     + f" {clusters_of[index]:>7}{verdict}")
+def short(master):
+    if master is None:
+        return "port"
+    return master[len(PREFIX):] if master.startswith(PREFIX) else master
+
+
+def margin(flop, kinds):
+    """Largest excess of distance over limit among the kinds that have a free spare."""
+    finite = [(flop["distance"][kind] - flop["limit"][kind], kind) for kind in kinds
+              if not math.isinf(flop["distance"][kind])]
+    return max(finite) if finite else (-math.inf, None)
+
+
+def distance_table(chosen, kinds):
+    width = max([len("flip-flop")] + [len(flop["name"]) for flop in chosen])
+    driver_width = max([len("D driver")] + [len(short(flop["driver"])) for flop in chosen])
+    lines = [f"{'flip-flop':<{width}} {'D driver':<{driver_width}} "
+             + " ".join(f"{kind:>13}" for kind in kinds) + f" {'cluster':>7}"]
+    for flop in chosen:
+        cells = []
+        for kind in kinds:
+            distance = flop["distance"][kind]
+            cells.append(f"{number(distance, 0)}/{flop['limit'][kind]:.1f}")
+        verdict = "  beyond" if margin(flop, kinds)[0] > 0 else ""
+        lines.append(f"{flop['name']:<{width}} {short(flop['driver']):<{driver_width}} "
+                     + " ".join(f"{cell:>13}" for cell in cells) + f" {flop['cluster']:>7}{verdict}")
     return lines
 
 
-def report(arguments, flops, cells, used, kinds, distances, clusters_of):
+def report(arguments, flops, cells, clusters, used, kinds, kind_reach):
     reach = arguments.reach
     lines = [f"# generated by make spare-reach (scripts/spare_reach.py) from {os.path.basename(arguments.def_file)}"]
-    clusters = sorted({cluster for _, cluster, _, _, _ in cells})
     lines.append(f"reach {reach:g} um, {flip_flops(len(flops))}, {len(cells)} spare cells in {len(clusters)} "
                  + ("cluster" if len(clusters) == 1 else "clusters"))
+    ported = sum(1 for flop in flops if flop["driver"] is None)
+    lines.append(f"{len(flops) - ported} D pins driven by cells, {ported} by top-level ports (no driver limit)")
+    lines.append(f"leg reach is route / {ROUTE_DETOUR:g} - {ROUTE_PIN_ALLOWANCE:g} um, "
+                 f"with the routes of {os.path.basename(arguments.legs)}")
     lines.append("")
 
     inverting = set(arguments.inverting.split())
     listed = set(kinds)
     present = Counter(kind for _, _, kind, _, _ in cells)
     taken = Counter(kind for name, _, kind, _, _ in cells if name in used)
-    lines.append(f"{'kind':<10} {'role':<10} {'cells':>6} {'used':>6} {'free':>6}")
+    lines.append(f"{'kind':<10} {'role':<10} {'cells':>6} {'used':>6} {'free':>6} {'leg':>7}")
     for kind in sorted(listed | set(present)):
         role = "inverting" if kind in inverting else "flop" if kind in listed else ""
-        lines.append(f"{kind:<10} {role:<10} {present[kind]:>6} {taken[kind]:>6} {present[kind] - taken[kind]:>6}")
+        leg = f"{kind_reach[kind]:7.1f}" if kind in kind_reach else ""
+        lines.append(f"{kind:<10} {role:<10} {present[kind]:>6} {taken[kind]:>6} {present[kind] - taken[kind]:>6} {leg}"
+                     .rstrip())
     if used:
         lines.append(f"used: {' '.join(sorted(used))}")
+    lines.append("")
+
+    ranked = sorted(flops, key=lambda flop: (-margin(flop, kinds)[0], flop["name"]))
+    beyond = [flop for flop in ranked if margin(flop, kinds)[0] > 0]
+
+    drivers = Counter(flop["driver"] for flop in flops if flop["driver"] is not None)
+    drivers_beyond = Counter(flop["driver"] for flop in beyond)
+    driver_reach = {flop["driver"]: flop["d_leg"] for flop in flops}
+    weakest = sorted(drivers, key=lambda master: (driver_reach[master], short(master)))[:DRIVERS_SHOWN]
+    lines.append(f"flip-flops by the master that drives D, the {len(weakest)} with the shortest D-leg reach")
+    lines.append(f"{'D driver':<34} {'D-leg um':>9} {'count':>6} {'beyond':>6}")
+    for master in weakest:
+        lines.append(f"{short(master):<34} {driver_reach[master]:9.1f} {drivers[master]:>6} {drivers_beyond[master]:>6}")
     lines.append("")
 
     edges = [round(reach / 3), round(2 * reach / 3), reach, round(4 * reach / 3), 2 * reach]
@@ -205,51 +359,60 @@ def report(arguments, flops, cells, used, kinds, distances, clusters_of):
     lines.append(f"{'kind':<10} " + " ".join(f"{band:>9}" for band in bands))
     for kind in kinds:
         counts = [0] * len(bands)
-        for row in distances:
-            distance = row[kind][0]
+        for flop in flops:
+            distance = flop["distance"][kind]
             band = len(bands) - 1 if math.isinf(distance) else bisect.bisect_left(edges, distance)
             counts[band] += 1
         lines.append(f"{kind:<10} " + " ".join(f"{count:>9}" for count in counts))
     lines.append("")
 
-    def worst(row):
-        finite = [row[kind][0] for kind in kinds if not math.isinf(row[kind][0])]
-        return max(finite) if finite else math.inf
-
-    ranked = sorted(range(len(flops)), key=lambda index: (-worst(distances[index]), flops[index][0]))
-    lines.append(f"{min(WORST_SHOWN, len(flops))} worst flip-flops, um to the nearest free spare of each kind, "
-                 "and the cluster of the nearest free spare")
-    lines.extend(distance_table(ranked[:WORST_SHOWN], flops, kinds, distances, clusters_of, reach))
+    lines.append(f"{flip_flops(min(WORST_SHOWN, len(flops)))} with the smallest margin, distance/limit in um "
+                 "to the nearest free spare of each kind, and the cluster of the nearest free spare")
+    lines.extend(distance_table(ranked[:WORST_SHOWN], kinds))
     lines.append("")
 
     if arguments.registers:
-        chosen = sorted((index for index in range(len(flops)) if re.search(arguments.registers, flops[index][0])),
-                        key=lambda index: flops[index][0])
-        lines.append(f"flip-flops matching {arguments.registers}, um to the nearest free spare of each kind")
-        lines.extend(distance_table(chosen, flops, kinds, distances, clusters_of, reach))
+        chosen = sorted((flop for flop in flops if re.search(arguments.registers, flop["name"])),
+                        key=lambda flop: flop["name"])
+        lines.append(f"flip-flops matching {arguments.registers}, distance/limit in um "
+                     "to the nearest free spare of each kind")
+        lines.extend(distance_table(chosen, kinds))
         lines.append("")
 
-    beyond = [index for index in ranked if worst(distances[index]) > reach]
     if beyond:
         listed_beyond = beyond[:BEYOND_SHOWN]
-        heading = f"{flip_flops(len(beyond))} beyond {reach:g} um"
+        heading = f"{flip_flops(len(beyond))} beyond their reach"
         if len(beyond) > BEYOND_SHOWN:
-            heading += f", the first {BEYOND_SHOWN} by distance"
+            heading += f", the first {BEYOND_SHOWN} by margin"
         lines.append(heading)
-        width = max([len("flip-flop")] + [len(flops[index][0]) for index in listed_beyond])
-        lines.append(f"{'flip-flop':<{width}} {'worst':>8} {'cluster':>7}  kinds beyond")
-        for index in listed_beyond:
-            row = distances[index]
-            far = [kind for kind in kinds if reach < row[kind][0] < math.inf]
-            lines.append(f"{flops[index][0]:<{width}} {number(worst(row))} {clusters_of[index]:>7}  {' '.join(far)}")
+        width = max([len("flip-flop")] + [len(flop["name"]) for flop in listed_beyond])
+        driver_width = max([len("D driver")] + [len(short(flop["driver"])) for flop in listed_beyond])
+        lines.append(f"{'flip-flop':<{width}} {'D driver':<{driver_width}} {'distance':>8} {'limit':>8} "
+                     f"{'cluster':>7}  kinds beyond")
+        for flop in listed_beyond:
+            kind = margin(flop, kinds)[1]
+            far = [other for other in kinds if flop["limit"][other] < flop["distance"][other] < math.inf]
+            lines.append(f"{flop['name']:<{width}} {short(flop['driver']):<{driver_width}} "
+                         f"{number(flop['distance'][kind])} {number(flop['limit'][kind])} "
+                         f"{flop['cluster']:>7}  {' '.join(far)}")
+        lines.append("")
+
+    if clusters:
+        lines.append("spare clusters, largest Manhattan distance of a member cell centre from the cluster's mean, um")
+        lines.append(f"{'cluster':>7} {'cells':>6} {'spread':>7}")
+        for cluster in sorted(clusters):
+            lines.append(f"{cluster:>7} {len(clusters[cluster]['members']):>6} {clusters[cluster]['spread']:7.1f}")
+        widest = max(clusters, key=lambda cluster: (clusters[cluster]["spread"], -cluster))
+        lines.append(f"largest spread {clusters[widest]['spread']:.1f} um, cluster {widest}")
         lines.append("")
 
     missing = [kind for kind in kinds if present[kind] - taken[kind] == 0]
     problems = []
     if beyond:
         first = beyond[0]
-        problems.append(f"{flip_flops(len(beyond))} beyond {reach:g} um, worst {flops[first][0]} at "
-                        f"{worst(distances[first]):.1f} um")
+        kind = margin(first, kinds)[1]
+        problems.append(f"{flip_flops(len(beyond))} beyond their reach, worst {first['name']} with "
+                        f"{first['distance'][kind]:.1f} um to {kind} against a limit of {first['limit'][kind]:.1f} um")
     if missing:
         problems.append(f"no free spare of {' '.join(missing)}")
     lines.append(f"spare reach: FAIL, {', '.join(problems)}" if problems else "spare reach: PASS")
@@ -259,7 +422,9 @@ def report(arguments, flops, cells, used, kinds, distances, clusters_of):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", required=True, help="cell LEF with the size of every master")
+    parser.add_argument("--lef", action="append", required=True,
+                        help="LEF with the size and pin directions of masters, given once for each file")
+    parser.add_argument("--legs", required=True, help="master, route in um and bound, tab-separated")
     parser.add_argument("--reach", type=float, required=True, help="um")
     parser.add_argument("--inverting", required=True, help="inverting spare kinds, such as \"inv_2 nand2_2\"")
     parser.add_argument("--flops", required=True, help="spare flip-flop kinds, such as sdfrtp_1")
@@ -278,24 +443,39 @@ def main():
                 re.compile(arguments.registers)
             except re.error as error:
                 raise CheckError(f"--registers {arguments.registers}: {error}")
-        units, components, spare_nets = read_layout(arguments.def_file)
-        sizes = read_lef_sizes([arguments.lef])
+        legs = read_legs(arguments.legs)
+        kind_reach = {kind: leg_reach(legs, kind, "spare kind") for kind in kinds}
+        sizes = read_lef_sizes(arguments.lef)
+        layout = Layout(read_lef_pins(arguments.lef))
+        layout.read(arguments.def_file)
+        units = layout.units
 
         flops = []
         cells = []
-        for name, master, place in components:
+        clusters = {}
+        for name, master, place in layout.components:
             if name.startswith("spare_"):
                 match = SPARE.match(name)
                 if not match:
                     raise CheckError(f"spare cell {name} is not named spare_<cluster>_<kind>_<index>")
+                x, y = centre(name, master, place, sizes, units)
+                cluster = int(match.group(1))
+                clusters.setdefault(cluster, {"members": []})["members"].append((x, y))
                 if match.group(2) is None:
                     continue
                 if master != PREFIX + match.group(2):
                     raise CheckError(f"spare cell {name} is a {master}")
+                cells.append((name, cluster, match.group(2), x, y))
+            elif name in layout.flop_names:
+                if name not in layout.d_nets:
+                    raise CheckError(f"{name} has no net on its D pin")
+                _, driver = layout.d_nets[name]
+                d_leg = math.inf if driver is None else leg_reach(legs, driver, f"driver of {name}")
+                q_leg = leg_reach(legs, master, f"flip-flop {name}")
+                own = min(arguments.reach, d_leg, q_leg)
                 x, y = centre(name, master, place, sizes, units)
-                cells.append((name, int(match.group(1)), match.group(2), x, y))
-            elif FLOP.match(master):
-                flops.append((name, *centre(name, master, place, sizes, units)))
+                flops.append({"name": name, "x": x, "y": y, "driver": driver, "d_leg": d_leg,
+                              "limit": {kind: min(own, kind_reach[kind]) for kind in kinds}})
         if not flops:
             raise CheckError("no flip-flops")
     except (OSError, CheckError, UnicodeDecodeError) as error:
@@ -305,7 +485,13 @@ def main():
         return 2
 
     used = {name for name, cluster, _, _, _ in cells
-            if spare_nets.get(name, set()) - {f"spare_{cluster}_low"}}
+            if layout.spare_nets.get(name, set()) - {f"spare_{cluster}_low"}}
+
+    for cluster in clusters.values():
+        members = cluster["members"]
+        mean_x = sum(x for x, _ in members) / len(members)
+        mean_y = sum(y for _, y in members) / len(members)
+        cluster["spread"] = max(abs(x - mean_x) + abs(y - mean_y) for x, y in members)
 
     # free spares of each kind, sorted by x
     free = {}
@@ -314,20 +500,17 @@ def main():
         free[kind] = {"x": [x for x, _, _ in members], "y": [y for _, y, _ in members],
                       "cluster": [cluster for _, _, cluster in members]}
 
-    distances = []
-    clusters_of = []
-    for _, x, y in flops:
-        row = {}
+    for flop in flops:
+        flop["distance"] = {}
         closest = (math.inf, "none")
         for kind in kinds:
-            distance, index = nearest(free[kind], x, y)
-            row[kind] = (distance, index)
+            distance, index = nearest(free[kind], flop["x"], flop["y"])
+            flop["distance"][kind] = distance
             if index is not None and distance < closest[0]:
                 closest = (distance, str(free[kind]["cluster"][index]))
-        distances.append(row)
-        clusters_of.append(closest[1])
+        flop["cluster"] = closest[1]
 
-    lines, passed = report(arguments, flops, cells, used, kinds, distances, clusters_of)
+    lines, passed = report(arguments, flops, cells, clusters, used, kinds, kind_reach)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Cut a layout's DEF down to what the spare reach check reads: its flip-flops, spare cells and tie nets."""
+"""Cut a layout's DEF down to what the spare reach check reads: its flip-flops, spare cells, tie nets,
+the nets on flip-flop D pins and the cells on those nets."""
 
 import argparse
 import hashlib
@@ -19,12 +20,19 @@ def sha256_of(path):
     return digest.hexdigest()
 
 
+def pins_of(lines):
+    text = re.sub(r"\s[+;].*$", "", " ".join(line.strip() for line in lines))
+    return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+
+
 def trim(path):
     header = []
     components = []
+    flops = set()
     nets = []
     section = None
     net = None
+    statement = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -41,10 +49,19 @@ def trim(path):
                 continue
 
             if section == "COMPONENTS":
-                if words[0] == "-" and (words[1].startswith("spare_") or FLOP.match(words[2])):
-                    if not line.rstrip().endswith(";"):
-                        raise ValueError(f"component over more than one line: {line.strip()}")
-                    components.append(line)
+                if words[0] == "-":
+                    statement = [line]
+                elif statement:
+                    statement.append(line)
+                else:
+                    raise ValueError(f"unreadable component line: {line.strip()}")
+                if not line.rstrip().endswith(";"):
+                    continue
+                name, master = statement[0].split()[1:3]
+                components.append((name, "".join(statement)))
+                if FLOP.match(master) and not name.startswith("spare_"):
+                    flops.add(name)
+                statement = None
             elif words[0] == "-":
                 net = [line]
                 nets.append(net)
@@ -54,9 +71,17 @@ def trim(path):
                 net = None
     if section is not None:
         raise ValueError(f"{path} ends inside {section}")
-    spare_nets = [lines for lines in nets
-                  if re.fullmatch(r"spare_\d+_low", lines[0].split()[1]) or any("( spare_" in line for line in lines)]
-    return header, components, spare_nets
+
+    kept_nets = []
+    on_nets = set()
+    for lines in nets:
+        pins = pins_of(lines)
+        if (re.fullmatch(r"spare_\d+_low", lines[0].split()[1]) or any(name.startswith("spare_") for name, _ in pins)
+                or any(pin == "D" and name in flops for name, pin in pins)):
+            kept_nets.append(lines)
+            on_nets.update(name for name, _ in pins if name != "PIN")
+    kept = [line for name, line in components if name.startswith("spare_") or name in flops or name in on_nets]
+    return header, kept, kept_nets
 
 
 def main():
