@@ -78,7 +78,7 @@ $(B)/place_global.key: $(B)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW
 $(B)/5_1_global.odb: $(B)/place_global.key
 	$(call run_layout,place,5_1_global,PLACE_PART=global)
 
-$(B)/place.key: $(B)/5_1_global.odb flow/place.tcl flow/spares.tcl flow/spare_sites.py $(FLOW_COMMON) FORCE
+$(B)/place.key: $(B)/5_1_global.odb flow/place.tcl flow/spares.tcl flow/spare_legs.tcl flow/spare_sites.py flow/leg_reach.tsv $(FLOW_COMMON) FORCE
 	$(call key)
 $(B)/5_place.odb: $(B)/place.key
 	$(call run_layout,place,5_place,PLACE_PART=detail)
@@ -140,7 +140,7 @@ $(SRAM_LEF_RUN): $(SRAM_LEF)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 $(B)/floorplan.key: $(SRAM_LEF_RUN)
 
-$(B)/cts.key: $(B)/5_place.odb flow/cts.tcl flow/skew_schedule.tcl $(LATE_COMMON) $(FLOW_COMMON) FORCE
+$(B)/cts.key: $(B)/5_place.odb flow/cts.tcl flow/skew_schedule.tcl flow/spare_legs.tcl flow/leg_reach.tsv $(LATE_COMMON) $(FLOW_COMMON) FORCE
 	$(call key)
 $(B)/6_cts.odb: $(B)/cts.key
 	$(call run_layout,cts,6_cts)

@@ -75,6 +75,8 @@ lift_case_analysis
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100 -setup_margin $setup_margin
+source $::env(FLOW_DIR)/spare_legs.tcl
+hold_spare_legs
 reread_constraints
 set cells_before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 repair_timing -hold -hold_margin $hold_margin

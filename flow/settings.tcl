@@ -113,12 +113,21 @@ set place_padding 1
 set max_fanout 20
 
 # spare cells
-# clusters stand among the placed flip-flops, so that every flip-flop has one within the
-# reach that a metal-only change holds under the slew limit at ss; sites are chosen 30 um
-# inside the reach to leave room for legalization and repair
+# full clusters stand among the placed flip-flops within 150 um of every one of them, and
+# small clusters of inverting cells where a flip-flop's own reach is shorter. A reach is
+# the route that the D driver drives within the slew budget at ss (leg_reach.tsv) as a
+# placed distance, route / 1.1 - 20 um, and at most 150 um. D drivers under 30 um of
+# route are upsized first. Full sites are chosen 30 um inside the reach and small ones
+# 15 um, for a cluster's span and for legalization.
 set spare_reach 150
+set spare_route_ratio 1.1
+set spare_route_local 20
+set spare_leg_route 30
 set spare_cover 120
+set spare_cover_least 5
+set spare_small_margin 15
 set spare_width 20
+set spare_small_width 12
 set spare_rows 3
 set spare_mix {
   sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__inv_4 2 sky130_fd_sc_hd__nand2_2 1 sky130_fd_sc_hd__nand2_4 1
@@ -126,5 +135,8 @@ set spare_mix {
   sky130_fd_sc_hd__or2_2 1 sky130_fd_sc_hd__xor2_2 1 sky130_fd_sc_hd__mux2_2 1 sky130_fd_sc_hd__buf_4 1
   sky130_fd_sc_hd__sdfrtp_1 1
 }
-set spare_inverting {inv_2 inv_4 nand2_2 nand2_4 nor2_2 a21oi_2 o21ai_2}
+set spare_small_mix {
+  sky130_fd_sc_hd__inv_2 1 sky130_fd_sc_hd__inv_4 1 sky130_fd_sc_hd__nand2_2 1 sky130_fd_sc_hd__nand2_4 1
+}
+set spare_inverting {inv_2 inv_4 nand2_2 nand2_4}
 set spare_flops {sdfrtp_1}
