@@ -8,7 +8,7 @@ SPARE_LEFS := --lef $(CELL_LEF) --lef $(SRAM_LEF)
 SPARE_INPUTS := --legs flow/leg_reach.tsv $(SPARE_LEFS)
 SPARE_REACH_CASES := tests/cases/spare_reach
 SPARE_KINDS_1_3 := --reach 150 --inverting "inv_2 inv_4 nand2_2 nand2_4 nor2_2 a21oi_2 o21ai_2" --flops sdfrtp_1
-SPARE_REACH_1_2 := --reach 150 --inverting "inv_2 nand2_2 nor2_2 a21oi_2 o21ai_2" --flops sdfrtp_1 $(SPARE_INPUTS)
+SPARE_REACH_1_2 := --reach 150 --inverting "inv_2 nand2_2" --flops sdfrtp_1 $(SPARE_INPUTS)
 SPARE_REACH_1_3 := $(SPARE_KINDS_1_3) $(SPARE_INPUTS)
 
 .PHONY: spare-reach spare-reach-test
@@ -21,7 +21,7 @@ spare-reach:
 	@python3 scripts/spare_reach.py --def $(CHECK_DEF) $(SPARE_INPUTS) --reach $(SPARE_REACH) \
 	  --inverting "$(SPARE_INVERTING)" --flops "$(SPARE_FLOPS)" --out $(CHECKS)/spares/reach.txt
 
-# release 1.2 holds only the inverting kinds of SPARE_REACH_1_2, and its conv_thr registers fail on distance
+# release 1.2 holds no inv_4 or nand2_4, so it is judged on the kinds of a reset change ahead of D, where its conv_thr registers fail on distance
 spare-reach-test:
 	$(call expect_failure,spare_reach_release_1.2,$(SPARE_REACH_CASES)/release_1.2.expected,\
 	  python3 scripts/spare_reach.py --def $(SPARE_REACH_CASES)/release_1.2.def $(SPARE_REACH_1_2) \

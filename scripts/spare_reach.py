@@ -432,6 +432,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     kinds = list(dict.fromkeys(arguments.inverting.split() + arguments.flops.split()))
+    flop_kinds = set(arguments.flops.split())
 
     try:
         if not arguments.inverting.split() or not arguments.flops.split():
@@ -474,8 +475,10 @@ def main():
                 q_leg = leg_reach(legs, master, f"flip-flop {name}")
                 own = min(arguments.reach, d_leg, q_leg)
                 x, y = centre(name, master, place, sizes, units)
-                flops.append({"name": name, "x": x, "y": y, "driver": driver, "d_leg": d_leg,
-                              "limit": {kind: min(own, kind_reach[kind]) for kind in kinds}})
+                # a spare flip-flop takes the new logic of a change, not the register's D driver
+                limit = {kind: min(arguments.reach, q_leg, kind_reach[kind]) if kind in flop_kinds
+                         else min(own, kind_reach[kind]) for kind in kinds}
+                flops.append({"name": name, "x": x, "y": y, "driver": driver, "d_leg": d_leg, "limit": limit})
         if not flops:
             raise CheckError("no flip-flops")
     except (OSError, CheckError, UnicodeDecodeError) as error:
