@@ -1,1 +1,1 @@
-2a68c8e3e008711adc8d2bd4fcacc026bf0747d3e0c4f73685560cb1399013ac  final.def
+dd98e888f16faa9fe2d4214bdd4d052e72fe16044d80889e6aaebdc96d547e12  final.def

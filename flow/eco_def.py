@@ -220,7 +220,10 @@ def splice(args):
     if missing:
         sys.exit(f"eco_def: {args.routed} lacks {' '.join(sorted(missing))}")
     for name, entry in routing.items():
-        if "+ ROUTED" not in "".join(entry):
+        text = "".join(entry)
+        # a tie net whose every spare was taken keeps only its tie cell, and needs no wire
+        pins = re.findall(r"\(\s*\S+\s+\S+\s*\)", text.split("+")[0])
+        if "+ ROUTED" not in text and len(pins) > 1:
             sys.exit(f"eco_def: {name} has no routing in {args.routed}")
     spliced = 0
     with open(args.edited) as source, open(args.output, "w") as out:

@@ -37,10 +37,11 @@ set inverter_kinds {
 
 # the leg ahead of D is driven by the register's own logic, so it wants a small input,
 # and the leg behind Q drives the functional loads, so it wants a strong output; the
-# figures are the um that a spare of the other kinds is counted farther
+# figures are the um that a spare of the other kind is counted farther. nor2, a21oi and
+# o21ai drive back too little for the reach and are kept for other changes
 set leg_penalty {
-  d {inv_2 0 nand2_2 0 inv_4 10 nand2_4 10 nor2_2 30 a21oi_2 30 o21ai_2 30}
-  q {inv_4 0 nand2_4 0 inv_2 20 nand2_2 20 nor2_2 40 a21oi_2 40 o21ai_2 40}
+  d {inv_2 0 nand2_2 0 inv_4 10 nand2_4 10}
+  q {inv_4 0 nand2_4 0 inv_2 20 nand2_2 20}
 }
 
 proc free_spare {inst} {
