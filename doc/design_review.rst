@@ -315,5 +315,63 @@ routed layout of release 1.2 and its spare cells.
    * - E2
      - With ``conv_thr`` at its reset value of 256, a converged equalizer never stops its update, because its slot error stays near 600. A controller that sends no thresholds packet never sees the converged bit, and the two update lanes run in every equalizer slot.
      - moderate
-     - ``conv_thr`` leaves reset at 620, the value for the reset ``mu`` of 8 with a 10% pilot. The patch in eco/ changes the RTL copy, and six spare inverter pairs change the routed layout, with every other wire held.
-     - ``make check-conv-reset``: from reset with no thresholds packet on a channel with a 10% pilot, status register 1 shows the converged bit from slot 5, as the model gives, and the update lanes' gated clocks stop there. ``make check-conv-reset-test`` fails it on release 1.2's RTL, and ``make check-conv-reset-gate`` runs it on the ECO netlist.
+     - ``conv_thr`` leaves reset at 620, the value for the reset ``mu`` of 8 with a 10% pilot. The patch in eco/ changes the RTL copy, and six spare inverter pairs change the routed layout, with every other wire held. Release 1.3 carries the value in rtl/ and the base layers.
+     - ``make check-conv-reset``: from reset with no thresholds packet on a channel with a 10% pilot, status register 1 shows the converged bit from slot 5, as the model gives, and the update lanes' gated clocks stop there. ``make check-conv-reset-test`` fails it on release 1.2's RTL (rtl/ with the trial patch of eco/), and ``make check-conv-reset-gate`` runs it on the layout's netlist.
+
+Release 1.3 spare plan
+----------------------
+
+Release 1.3 places spare cells by reach. The spare plan was checked against
+the requirements and the plan before the release layout, from the plan's
+section "Spare cells", the flow's scripts and the candidate layout of run 19,
+with the worst-placed flip-flops, registers beside a macro, registers on a
+gated clock and wide registers worked as cases. S0 is the miss of release 1.2.1
+that the plan answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S0
+     - The six ``conv_thr`` inverter pairs of release 1.2.1 miss the 1 ns slew limit at ss on nine nets of bits 3, 5, 6 and 9 (1.00 to 1.28 ns on 23 pins), because release 1.2's twelve clusters stand on a grid and the nearest lies 197 to 277 um from those registers.
+     - serious
+     - Clusters are sited among the placed flip-flops so that every flip-flop has a free inv_2, inv_4, nand2_2, nand2_4 and a spare flip-flop within its reach, 150 um for a driver as strong as an a22o_1.
+     - ``make spare-reach`` on the routed layout, which fails on release 1.2's final DEF. The trial of run 19 turns the same six bits back in metal on release 1.3 and reads the slews from the sign-off's electrical check.
+   * - S1
+     - The reach assumed an a22o_1 ahead of D, but 1,176 flip-flops of the first candidate layout had a weaker D driver. ``u_fir.g_two_lanes.u_nlms1.error_q[5]``, driven by an o21ai_0, had its nearest inv_2 at 128 um, for an estimated 2.0 ns and a load over the driver's capacitance limit.
+     - serious
+     - Each cell's reach comes from the ss Liberty (flow/leg_reach.tsv). The flow upsizes every flip-flop D driver under 140 um of route within its family and keeps every logic D driver from being sized down. A flip-flop's reach is the least of 150 um and the reaches of its D driver and its Q, and the clusters are sited for each flip-flop's own reach.
+     - ``make spare-reach``, with the ``weak_driver`` case failing on an o21ai_0 whose spares lie inside 150 um.
+   * - S2
+     - nor2_2, a21oi_2 and o21ai_2 drive the leg back to D over less than the reach (111 to 130 um), and a nand2 with joined inputs loads the weak leg twice.
+     - moderate
+     - A reset change or an inverted input takes inv_2, inv_4, nand2_2 or nand2_4 only, in the plan and in the metal-only stage. The other kinds serve gated inputs and added terms within their own reach, which the check holds to each kind's leg.
+     - ``make spare-reach`` (each kind's limit), with the ``spare_leg`` case failing on an a21oi_2 at 125 um.
+   * - S3
+     - A spare flip-flop hung on a clock gate copy that drives eight ``u_tm1.read_data`` registers directly adds about 26 fF, which moves that leaf about 145 ps later at ss and raises its slew from 0.19 to 0.38 ns.
+     - moderate
+     - A metal-only change that uses a spare flip-flop on a gated clock takes the clock from a clock buffer's leaf net, not from a gate copy that drives registers directly, and its layout is judged again by ``make check-clocks`` and ``make check-offsets`` and by the sign-off's hold at ff.
+     - The plan's rule. No such change has been made, so the rule is not exercised.
+   * - S4
+     - A reset change of every bit of a wide register finds too few spares near it: for ``u_writer.cb_wr_data`` (32 bits in the strip south of u_cb0), bits 9 to 31 take spares 500 um or more away.
+     - moderate
+     - The plan states each cluster's capacity (three registers with the preferred kinds, four with both nand2 kinds doubled up) and that a change of a wider register in one place needs the base layers, or spares from clusters beyond the reach with a slew check of its own.
+     - ``make eco-electrical`` on any such change.
+   * - S5
+     - A register fed straight from an SRAM's dout1 meets the pin's 27.56 fF capacitance limit at about 80 um, so ``u_dp.read_data[30]`` with its nearest inv_2 at 133 um breaks it.
+     - moderate
+     - The SRAM's dout1 is in the leg table, bound by its max_capacitance (108 um of route, 78 um placed), so those flip-flops get clusters within 78 um.
+     - ``make spare-reach``.
+
+Smaller findings were fixed or stated in the plan. Some clusters were legalized
+up to 63 um from their site in the soft-blocked channels between macros, so a
+cluster stands in a channel only where a flip-flop there has no room nearer,
+and the check reports each cluster's spread. The metal-only stage chose spares
+for one bit at a time from every inverting kind, and now takes the preferred
+kinds for each leg. Each cluster holds one spare flip-flop, so a change that
+adds several registers in one place takes them from the clusters around it.

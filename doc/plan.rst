@@ -760,81 +760,127 @@ Spare cells
 -----------
 
 Spare cells let a later change of the function go into the metal layers alone.
-Release 1.3 places them by reach. Every flip-flop must have, within a placed
-distance of 150 um, a free spare of each inverting kind and a spare flip-flop,
-so that a reset change, an inverted or gated input, a multiplexer or an added
-term can be made on any register within the slew limit at ss.
+Release 1.3 places them by reach. Every flip-flop must have, within its reach,
+a free spare of each kind that a reset change or an inverted input takes
+(inv_2, inv_4, nand2_2 and nand2_4), and a spare flip-flop within 150 um, so
+that such a change can be made on any register within the slew limit at ss.
 
-The reach comes from the slews that the metal-only change of release 1.2.1
-measured at ss (run 17). The weak leg of such a change is the one driven by a
-cell of the design: the a22o_1 or o22a_1 ahead of D, or the flip-flop's own Q
-with its scan load, each into one spare input. Over 205 to 430 um of route
-those legs read 0.73 to 1.27 ns, which a straight line of 0.20 ns plus 2.6 ps
-per um of route covers within 0.08 ns. The spare's own leg back, from an inv_2
-or nand2_2, read 0.43 to 0.83 ns over 250 to 420 um and does not bind. The
-plan holds a margin of 0.3 ns under the 1 ns limit, which allows 190 um of
-route on the weak leg::
+Reach
+~~~~~
+
+The weak leg of a metal-only change is the one that a cell of the design
+drives into a spare input: the cell ahead of D, or the flip-flop's own Q with
+its scan load. The change of release 1.2.1 measured those legs at ss (run 17).
+The a22o_1 or o22a_1 ahead of D and the flip-flop's Q read 0.73 to 1.27 ns over
+205 to 430 um of route, which a straight line of 0.20 ns plus 2.6 ps per um
+covers within 0.08 ns. The plan holds a margin of 0.3 ns under the 1 ns limit,
+which allows 190 um of route on such a leg::
 
    route length  <= (1.0 - 0.3 - 0.20) ns / 2.6 ps/um = 190 um
    reach         =  190 um / 1.1 - 20 um = 150 um
 
 The changed nets of run 17 were 0.96 to 1.08 times the half-perimeter of their
 placed pins, so 1.1 is taken as the ratio of route length to placed distance.
-The 20 um allow for the register's own loads and driver, which stand beside it.
-Distances are Manhattan, between cell centres.
+The 20 um allow for the register's own loads and driver, which stand beside
+it. Distances are Manhattan, between cell centres.
 
-The flow chooses the cluster sites after global placement, from the flip-flops
-as placed. A greedy cover picks, from the flip-flop positions on a 10 um grid,
-the site that covers the most flip-flops not yet covered within 120 um, until
-every flip-flop is covered. The 30 um left to the reach take the span of a
-cluster (20 x 8.2 um) and the moves of legalization and repair. A flip-flop that
-global placement leaves over a macro counts at the macro's nearest edge, and
-where a flip-flop's own point has no room for a cluster (beside a macro halo or
-the core's edge), the nearest point with room is taken. Every site so stands
-among flip-flops, and none stands where no logic lies within reach. The layout
-of run 19 has 63 clusters.
+A weaker driver reaches less. flow/leg_reach.tsv, which scripts/leg_reach.py
+writes from the ss Liberty, gives for every cell the route over which its
+output drives one spare input within the same 0.7 ns, at 0.2 fF per um of route
+and 6 fF of pins with 0.3 ns at its inputs, and within its max_capacitance. The
+0.2 fF per um fits every row of run 17. The table gives 198 um for a22o_1, in
+line with the 190 um above, but 27 um for o21ai_0, 86 um for nor2_1 and 108 um
+for an SRAM's dout1, where its max_capacitance binds. A flip-flop's reach is
+the least of 150 um and the reaches of its D driver and of its own Q, each as
+route / 1.1 - 20 um. The spare that drives back to D is held the same way. inv_2,
+inv_4 and both nand2 cells reach past 150 um, while a21oi_2, o21ai_2 and nor2_2
+reach 111 to 130 um, so those three serve gated inputs and added terms within
+their own reach and take no part in a reset change.
 
-Each cluster holds 15 spare cells on a tie cell of its own, which holds every
-input low:
+Sites
+~~~~~
+
+The flow places the spares after global placement, from the flip-flops as
+placed:
+
+1. Every flip-flop D driver under 30 um of route (an o21ai_0, o32ai_1 or
+   o41ai_1, for example), which no cluster could serve, is upsized to the next
+   cell of its family and kept ``dont_touch``. Run 19 upsized 459.
+2. Full clusters are sited by a greedy cover. From the flip-flop positions on a
+   10 um grid, the site that covers the most flip-flops not yet covered within
+   120 um is taken, until every flip-flop is covered. The 30 um left to the
+   150 um reach take the span of a cluster (20 x 8.2 um) and the moves of
+   legalization and repair.
+3. Small clusters are sited the same way for each flip-flop that no full
+   cluster serves within its own reach less 15 um.
+4. After the clock trees and their repair, every D driver that reaches less
+   than the way to its nearest spares is upsized within its family, since
+   repair and power recovery size cells down. Run 19 upsized 26 there.
+
+A flip-flop that global placement leaves over a macro counts at the macro's
+nearest edge. Where a flip-flop's own point has no room for a cluster (beside a
+macro halo or the core's edge), the nearest point with room is taken, and a
+soft-blocked channel between macros is taken only where nothing else is near
+enough. Every site so stands among flip-flops, and none stands where no logic
+lies within reach.
+
+Clusters
+~~~~~~~~
+
+Each cluster has a tie cell of its own, which holds every input low.
 
 .. list-table::
    :header-rows: 1
 
-   * - cells
+   * - cluster
+     - cells
      - use
-   * - inv_2 (2), nand2_2, nor2_2, a21oi_2, o21ai_2
-     - an inverter ahead of D, an inverted or gated input; the small input suits a weak driver
-   * - inv_4 (2), nand2_4
-     - an inverter behind Q that drives the functional loads back over the reach
-   * - and2_2, or2_2, mux2_2, xor2_2, buf_4
+   * - full
+     - inv_2 (2), inv_4 (2), nand2_2, nand2_4
+     - a reset change, an inverted or gated input; inv_2 and nand2_2 ahead of D, where the small input suits a weak driver, and inv_4 and nand2_4 behind Q, where they drive the functional loads back
+   * - full
+     - nor2_2, a21oi_2, o21ai_2, and2_2, or2_2, mux2_2, xor2_2, buf_4
      - a gated or selected input, an added term, a repeater
-   * - sdfrtp_1
+   * - full
+     - sdfrtp_1
      - a spare register, with reset
+   * - small
+     - inv_2, inv_4, nand2_2, nand2_4
+     - a reset change or an inverted input of a register with a weak D driver
 
-A nand2, nor2, a21oi or o21ai serves as an inverter with its other inputs on
-the tie net or joined to the used one. A cluster thus has nine inverting cells
-and serves a reset change of three registers with the preferred kinds, and a
-fourth with the others. A change of a wider register takes spares from the
-clusters around it. In run 19 the nearest other cluster lies 30 to 170 um away for three clusters in four (120 um at the median).
+A nand2 serves as an inverter with both inputs joined. A full cluster serves a
+reset change of three registers, and a small cluster one. A wider change takes
+spares from the clusters around it, and a change of every bit of a wide
+register in one place (the 32 bits of ``u_writer.cb_wr_data`` south of u_cb0,
+for example) needs the base layers or its own slew check. Each full cluster
+holds one spare flip-flop, so a change that adds several registers in one place
+takes them from the clusters around it.
 
-A cluster takes 145.1 um2 (53.4 um of row), so the 63 clusters of run 19 take
-9,144 um2, 2.6% of the 357,184 um2 of standard cells, against 2,718 um2 (0.8%)
-for the twelve clusters of release 1.2. On the core of 3,605,408 um2 that is
-0.25 points of utilization. The layout of run 19 came to 46.9%, against 47.0%
-for release 1.2, because repair and the clock trees came out smaller.
+Run 19 has 63 full and 349 small clusters, 2,753 cells with their tie cells.
+A full cluster takes 145.1 um2 (53.4 um of row) and a small one 31.3 um2
+(11.5 um), 20,061 um2 in all, which is 5.4% of the 370,598 um2 of standard
+cells and 0.56 points of utilization on the core of 3,605,408 um2. Release 1.2
+had twelve clusters of 22 cells on a grid, 2,718 um2 (0.8%). The layout of run
+19 came to 47.3% utilization, against 47.0% for release 1.2.
 
 The logic spares are ``dont_touch``. The spare flip-flops are not, because the
 tree builder stops on a ``dont_touch`` flip-flop. The spares stay off the scan
 chains and outside the clock tree, since the clock pin of a spare flip-flop is
-tied low. A change that uses a spare flip-flop on a gated clock takes the clock
-from the nearest leaf of that gate's branch, which adds a load to that leaf and
-moves its arrival by a few ps.
+tied low, so a spare flip-flop that a change uses is not scanned. A change that
+uses a spare flip-flop on a gated clock takes the clock from a clock buffer's
+leaf net, never from a gate copy that drives registers directly: on the eight
+``u_tm1.read_data`` registers behind one such copy, the spare's 26 fF would
+move that leaf about 145 ps later at ss. Its layout is then judged again by
+``make check-clocks`` and ``make check-offsets`` and by the sign-off's hold at
+ff.
 
 ``make spare-reach`` checks the routed layout. For every flip-flop it gives the
 placed distance to the nearest free spare of each inverting kind and to the
-nearest spare flip-flop, and it fails on any beyond the reach. On the final
-DEF of release 1.2 it fails, with 4,052 of 5,232 flip-flops beyond 150 um and
-the ``conv_thr`` registers 232 to 312 um from their farthest kind.
+nearest spare flip-flop, against the flip-flop's reach, each kind's own leg and
+150 um for the spare flip-flop, and it fails on any beyond. Release 1.2 holds no
+inv_4 or nand2_4, and judged on inv_2, nand2_2 and sdfrtp_1 its final DEF
+fails, with 4,243 of 5,232 flip-flops beyond their reach and the six changed
+``conv_thr`` registers 217 to 297 um from their spares.
 
 Metal-only changes
 ------------------
