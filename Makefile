@@ -58,7 +58,7 @@ $(B)/synth.key: $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(SRAM_LIB) FO
 $(B)/synth.v: $(B)/synth.key
 	$(run_synthesis)
 
-$(B)/floorplan.key: $(B)/synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(B)/floorplan.key: $(B)/synth.v flow/floorplan.tcl flow/pins.tsv $(FLOW_COMMON) FORCE
 	$(call key,$(CORE_SIZE))
 $(B)/2_floorplan.odb: $(B)/floorplan.key
 	$(call run_layout,floorplan,2_floorplan)

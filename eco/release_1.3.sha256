@@ -1,1 +1,1 @@
-dd98e888f16faa9fe2d4214bdd4d052e72fe16044d80889e6aaebdc96d547e12  final.def
+251c3abbc34c933ffe48809893e29374f3facbe6520771de93c12285f85ce35a  final.def

@@ -166,4 +166,27 @@ set_io_pin_constraint -region right:${band_low}-${band_high} -group -order \
   -pin_names [port_names {sym_valid sym_ready sym_code[*] sym_i[*] sym_q[*]}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# the block keeps release 1.2's LEF at the top, so every signal pin goes back to the box
+# that release 1.2 gave it, which place_pins moves by a track or so as the netlist changes
+set block [ord::get_db_block]
+set file [open $::env(FLOW_DIR)/pins.tsv]
+set placed {}
+foreach line [split [read $file] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line \t] name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "pins.tsv names $name, which is no port" }
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus PLACED
+  lappend placed $name
+}
+close $file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed} { error "pins.tsv has no place for the port [$bterm getName]" }
+}
+puts "pins: [llength $placed] signal pins at release 1.2's places"
+
 save_stage 2_floorplan
