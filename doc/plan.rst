@@ -815,7 +815,7 @@ placed:
    cluster serves within its own reach less 15 um.
 4. After the clock trees and their repair, every D driver that reaches less
    than the way to its nearest spares is upsized within its family, since
-   repair and power recovery size cells down. Run 19 upsized 26 there.
+   repair and power recovery size cells down. Run 19 upsized 29 there.
 
 A flip-flop that global placement leaves over a macro counts at the macro's
 nearest edge. Where a flip-flop's own point has no room for a cluster (beside a
@@ -858,10 +858,10 @@ takes them from the clusters around it.
 
 Run 19 has 63 full and 349 small clusters, 2,753 cells with their tie cells.
 A full cluster takes 145.1 um2 (53.4 um of row) and a small one 31.3 um2
-(11.5 um), 20,061 um2 in all, which is 5.4% of the 370,598 um2 of standard
+(11.5 um), 20,061 um2 in all, which is 5.4% of the 372,831 um2 of standard
 cells and 0.56 points of utilization on the core of 3,605,408 um2. Release 1.2
 had twelve clusters of 22 cells on a grid, 2,718 um2 (0.8%). The layout of run
-19 came to 47.3% utilization, against 47.0% for release 1.2.
+19 came to 47.4% utilization, against 47.0% for release 1.2.
 
 The logic spares are ``dont_touch``. The spare flip-flops are not, because the
 tree builder stops on a ``dont_touch`` flip-flop. The spares stay off the scan

@@ -3,10 +3,10 @@ Run 19: the spare plan of release 1.3
 
 Release 1.3 builds the layout anew from the RTL of release 1.2 with
 ``conv_thr`` leaving reset at 620, and places its spare cells by reach
-(doc/plan.rst, section "Spare cells"). This run took the plan through five
+(doc/plan.rst, section "Spare cells"). This run took the plan through six
 candidate layouts in the working build, each by the whole flow at 8 threads,
 and tried it with a metal-only change on the last one. That layout is what the
-flow of commit 73ddbeb builds, and its final DEF's sha256 is in
+flow of commit df83eba builds, and its final DEF's sha256 is in
 eco/release_1.3.sha256.
 
 Candidates
@@ -38,8 +38,16 @@ every driver also keeps power recovery off it.
 The plan taken upsizes only the drivers that no cluster could serve (under 30
 um of route, 459 of them, each to the next cell of its family) and serves the
 other weak-driven flip-flops with small clusters of four inverting cells
-sited within their own reach. After the tree's repair, 26 drivers that repair
+sited within their own reach. After the tree's repair, 29 drivers that repair
 had sized down below the way to their nearest spares were upsized again.
+
+The fifth layout, the first of this plan, kept release 1.2's pin order but not
+its pin places: ``place_pins`` had moved the 22 symbol pins on the east edge
+8.16 um down, since it places each ordered group by the netlist's wires. The
+top keeps release 1.2's LEF, so the floorplan now sets every signal pin to its
+box in release 1.2's final DEF (flow/pins.tsv), and the sixth layout, which
+release 1.3 is built from, has the PINS section of release 1.2 exactly. The
+figures below are those of the sixth.
 
 .. list-table::
    :header-rows: 1
@@ -104,16 +112,16 @@ from that run's own layout and extraction (runs/19_trial_slews.txt).
      - run 19, trial on release 1.3
    * - the cell ahead of D into the spare
      - 205 to 367 um, up to 1.13 ns
-     - 33 to 65 um, 0.21 to 0.37 ns
+     - 33 to 69 um, 0.21 to 0.39 ns
    * - the flip-flop's Q into the spare
      - 253 to 426 um, up to 1.27 ns
-     - 38 to 76 um, 0.30 to 0.52 ns
+     - 34 to 75 um, 0.30 to 0.52 ns
    * - the spare back to D or the loads
      - 205 to 417 um, up to 1.28 ns
-     - 29 to 109 um, 0.08 to 0.19 ns
+     - 29 to 108 um, 0.08 to 0.19 ns
    * - worst pin
      - 1.284 ns (bit 6, D)
-     - 0.524 ns (bit 9, Q)
+     - 0.521 ns (bit 9, Q)
    * - pins over 1 ns
      - 23
      - 0
