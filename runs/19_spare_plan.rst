@@ -63,7 +63,7 @@ figures below are those of the sixth.
    * - D drivers upsized
      - 0
      - 1,247
-     - 459 and 26
+     - 459 and 29
    * - ``make spare-reach`` with the leg table
      - 1,405 flip-flops beyond their reach
      - 15 beyond
@@ -71,27 +71,31 @@ figures below are those of the sixth.
    * - setup at ss, sign-off
      - +0.605 ns
      - +0.806 ns
-     - +0.868 ns
+     - +0.771 ns
    * - hold at ff, sign-off
      - +0.088 ns
      - +0.124 ns
-     - +0.108 ns
+     - +0.129 ns
    * - clk_core insertion at ss, flow
      - 2.89 to 3.18 ns
      - 3.18 to 3.48 ns
-     - 2.86 to 3.04 ns
+     - 2.95 to 3.20 ns
    * - standard-cell power at tt, sign-off
      - 21.54 mW
      - 22.49 mW
-     - 21.52 mW
+     - 21.79 mW
    * - utilization
      - 0.469
      - not measured
-     - 0.473
+     - 0.474
 
-The sign-off figures are from ``signoff run signoff/ceq.toml --only
-slack,electrical,power`` (and ``clocks`` for the last two) with an ``--out``
-of its own on each layout. Every check run passed on all three.
+The sign-off figures of the first two are from ``signoff run signoff/ceq.toml
+--only slack,electrical,power`` with an ``--out`` of its own on each layout,
+and every check run passed on both. Those of the plan taken are from the whole
+sign-off that ``make signoff`` ran on the sixth layout at commit 2a269f0 to
+record the figures in runs/signoff.csv: SIGNOFF PASS with 29 checks passed,
+and every own check passed. The fifth layout, before the pins were fixed, gave
++0.868 ns, +0.108 ns, 2.86 to 3.04 ns, 21.52 mW and 0.473 in the same places.
 
 Trial of the plan
 -----------------
