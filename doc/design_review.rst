@@ -345,7 +345,7 @@ that the plan answers.
    * - S1
      - The reach assumed an a22o_1 ahead of D, but 1,176 flip-flops of the first candidate layout had a weaker D driver. ``u_fir.g_two_lanes.u_nlms1.error_q[5]``, driven by an o21ai_0, had its nearest inv_2 at 128 um, for an estimated 2.0 ns and a load over the driver's capacitance limit.
      - serious
-     - Each cell's reach comes from the ss Liberty (flow/leg_reach.tsv). The flow upsizes every flip-flop D driver under 140 um of route within its family and keeps every logic D driver from being sized down. A flip-flop's reach is the least of 150 um and the reaches of its D driver and its Q, and the clusters are sited for each flip-flop's own reach.
+     - Each cell's reach comes from the ss Liberty (flow/leg_reach.tsv). The flow upsizes each flip-flop D driver that reaches under 30 um of route, which no cluster could serve, to the next cell of its family, sites small clusters of four inverting cells within each weak-driven flip-flop's own reach, and after the tree's repair upsizes again any D driver sized down below the way to its nearest spares (an earlier plan upsized every D driver to 140 um, and its standard cells drew 22.49 mW, over the 22.0 mW goal). A flip-flop's reach is the least of 150 um and the reaches of its D driver and its Q, and the clusters are sited for each flip-flop's own reach.
      - ``make spare-reach``, with the ``weak_driver`` case failing on an o21ai_0 whose spares lie inside 150 um.
    * - S2
      - nor2_2, a21oi_2 and o21ai_2 drive the leg back to D over less than the reach (111 to 130 um), and a nand2 with joined inputs loads the weak leg twice.

@@ -226,9 +226,10 @@ Power
 
 Power is computed by the sign-off at tt in ``func`` on the testbench's
 ``workload`` run, with the activity of a simulation without cell delays, so
-glitch power is left out. Release 1.2 draws 61.64 mW there, against 87.35 mW in
-release 1.1 (the power reports of both are in runs/power_14.txt and
-runs/power_16.txt, with their generator ``make power-report``).
+glitch power is left out. Release 1.3 draws 61.47 mW there, release 1.2
+61.64 mW and release 1.1 87.35 mW (the power reports are in
+runs/power_14.txt, runs/power_16.txt and runs/power_20.txt, with their
+generator ``make power-report``).
 
 .. list-table::
    :header-rows: 1
@@ -236,30 +237,39 @@ runs/power_16.txt, with their generator ``make power-report``).
    * - kind
      - release 1.1 (run 14), mW
      - release 1.2 (run 16), mW
+     - release 1.3 (run 20), mW
    * - clock tree
      - 8.31
      - 5.07
+     - 5.14
    * - clock gates
      - 0.03
      - 0.33
+     - 0.34
    * - registers
      - 13.78
      - 7.06
+     - 7.05
    * - logic
      - 9.49
      - 9.50
+     - 9.27
    * - standard cells
      - 31.65
      - 21.95
+     - 21.79
    * - SRAMs, Liberty power
      - 20.74
      - 4.68
+     - 4.68
    * - SRAMs, 5 mW each as the limits add
+     - 35.00
      - 35.00
      - 35.00
    * - total
      - 87.35
      - 61.64
+     - 61.47
 
 The SRAM figure is what the SRAM's typical view and the limits give, and no
 more. The view charges the same energy at every clock edge of a port (9.6 pJ),
@@ -277,7 +287,10 @@ switches only while it is open. Most gates open on under 5% of the cycles, the
 searcher engine's on 46% and the filter lanes' on 92%. The logic does not
 drop. The feedback multiplexers that the gates replace switched only when
 their data changed, and two thirds of the logic power is in the filter lanes,
-which work on 92% of the cycles. The spare cells draw 1.3 nW of leakage.
+which work on 92% of the cycles. The spare cells of release 1.2 drew 1.3 nW
+of leakage, and the 2,341 spares and 412 ties of release 1.3 draw 12.81 nW
+(runs/20_spares.txt). In release 1.3 the logic draws 0.23 mW less, on a new
+synthesis of the RTL.
 
 SRAM timing
 -----------
@@ -405,65 +418,112 @@ Every view of the hand-off changes with the new layout. The pins keep their
 places, so the LEF abstract differs from that of release 1.1 only inside the
 outline, and the Liberty figures move with the new trees and cells.
 
-Spare cells
+Release 1.3
 -----------
 
-Twelve clusters of 22 spare cells are spread over the free core area for
-metal-only changes after release 1.2. Each cluster holds two of each of
-inv_2, buf_2, nand2_2, nor2_2, and2_2, or2_2, xor2_2, mux2_2, a21oi_2,
-o21ai_2 and sdfrtp_1, named ``spare_N_KIND_I``, with every input on the
-cluster's own tie net ``spare_N_low`` (tie cell ``spare_N_tie``). The list by
-cluster with each cluster's place is in runs/16_spares.txt, from ``make
-spare-report``, and the picture below marks them in blue, with the clock gates
-in red.
+Release 1.3 is a full-layer revision. Its one RTL change is ``conv_thr``'s
+reset value of 620, which release 1.2.1 set in metal and which now stands in
+the RTL and the base layers (section "Configuration"). The symbols of the
+eleven locked runs are those of release 1.0.1 bit for bit, and the ports,
+outline, pin order and pin places are those of release 1.2, so the top keeps
+release 1.2's LEF abstract. The layout is built anew by the whole flow, with
+the spare cells placed by reach (section "Spare cells"), and signed off under
+the release bars (run 20).
 
-A change uses a spare by cutting the inputs that it needs off the tie net,
-wiring them to their new drivers and taking the output where it is needed, in
-metal alone. A spare flip-flop has its clock pin and reset pin on the tie net
-too, so that it neither switches nor loads the clock tree. Using one means
-joining its clock pin to a nearby leaf of the clk_core tree and its reset pin
-to the core reset tree, and checking hold on its paths after the change. The
-logic spares are ``dont_touch`` in the flow, the flip-flops are not, since the
-tree builder stops on a ``dont_touch`` flip-flop, and the spare flip-flops stay
-off the scan chains. The 264 spares and 12 tie cells together draw 1.3 nW of
-leakage at tt.
-
-Release 1.2.1 uses 12 of them, as inverters for the six bits of ``conv_thr``
-whose reset value changed. Each bit's flip-flop now holds the complement of its
-bit, between one spare ahead of D and one behind Q, and keeps its own Q on the
-scan chain, so the chains shift the stored complement.
+Every setup slack at ss keeps 0.5 ns or more by class of path, and hold at ff
+stays positive in every mode. The figures are from ``make worst-paths`` on the
+sign-off's parasitics, in ``func``, against release 1.2.
 
 .. list-table::
    :header-rows: 1
 
-   * - bit of ``conv_thr``
-     - ahead of D
-     - behind Q
-   * - 2
-     - ``spare_4_inv_2_0``
-     - ``spare_4_inv_2_1``
-   * - 3
-     - ``spare_8_inv_2_0``
-     - ``spare_8_inv_2_1``
-   * - 5
-     - ``spare_8_nor2_2_0``
-     - ``spare_8_nand2_2_0``
-   * - 6
-     - ``spare_4_a21oi_2_0``
-     - ``spare_8_nand2_2_1``
-   * - 8
-     - ``spare_4_nor2_2_0``
-     - ``spare_4_nand2_2_0``
-   * - 9
-     - ``spare_4_nor2_2_1``
-     - ``spare_4_nand2_2_1``
+   * - class
+     - setup at ss, release 1.2, ns
+     - setup at ss, release 1.3, ns
+     - hold at ff, release 1.2, ns
+     - hold at ff, release 1.3, ns
+   * - register to register
+     - +1.188
+     - +1.002
+     - +0.131
+     - +0.138
+   * - into the SRAMs
+     - +1.744
+     - +1.801
+     - +0.188
+     - +0.132
+   * - out of the SRAMs
+     - +4.186
+     - +3.950
+     - +6.700
+     - +6.725
+   * - clock-gating checks
+     - +1.716
+     - +1.427
+     - +0.256
+     - +0.325
+   * - register to output
+     - +2.334
+     - +2.405
+     - +0.367
+     - +0.409
+   * - input to register
+     - +1.270
+     - +1.178
+     - +0.154
+     - +0.156
+   * - scan ports and scan data pins
+     - +0.769
+     - +0.771
+     - +0.111
+     - +0.129
 
-Cluster 4 has one a21oi_2 left, and cluster 8 two a21oi_2, besides their
-other kinds. The other ten clusters are untouched, so 252 spares remain. The
-change rewired only mcon, met1 to met4 and the vias between them, on the 26
-changed nets, and left every other wire, the fill, the cells and the grid on
-met5 and via4 as released. Bits 3, 5, 6 and 9 miss the 1 ns slew limit at ss
-on their round trips (up to 1.28 ns in the sign-off), which is listed as open.
+In ``shift`` and ``capture`` the worst hold at ff is +0.129 ns, that of
+``func``. clk_core's insertion at ss is 2.968 to 3.239 ns with 0.27 ns of
+skew, and 1.101 to 1.209 ns at ff, so the top's tree sees a lower and tighter
+block than in release 1.2. Every view of the hand-off changes with the new
+layout; ``check-views`` now passes on all 292 figures, so the ``smp_valid``
+hold gap of release 1.2 is gone.
+
+Spare cells
+-----------
+
+Release 1.3 places its spare cells by reach, so that a metal-only change of any
+register stays within the 1 ns slew limit at ss ("Carluke-CEQ specification",
+section "Spare cells"). 63 full clusters stand within 150 um of every
+flip-flop, each with inv_2 (2), inv_4 (2), nand2_2, nand2_4, nor2_2, a21oi_2,
+o21ai_2, and2_2, or2_2, mux2_2, xor2_2, buf_4 and sdfrtp_1. 349 small
+clusters of inv_2, inv_4, nand2_2 and nand2_4 stand nearer to the flip-flops
+whose D driver reaches less, down to 5 um for the weakest. Each cell is named
+``spare_N_KIND_I``, with every input on the cluster's own tie net
+``spare_N_low`` (tie cell ``spare_N_tie``). The list by cluster with each
+cluster's place and leakage is in runs/20_spares.txt, from ``make
+spare-report``, the distance from every flip-flop to its spares is in
+runs/20_spare_reach.txt, from ``make spare-reach``, and the picture below
+marks the clusters in blue, with the clock gates in red.
+
+A change uses a spare by cutting the inputs that it needs off the tie net,
+wiring them to their new drivers and taking the output where it is needed, in
+metal alone. A reset change puts an inv_2 or nand2_2 ahead of the register's D
+and an inv_4 or nand2_4 behind its Q, where it drives the functional loads,
+and keeps the register's own Q on the scan chain. A nand2 serves as an
+inverter with both inputs joined. nor2_2, a21oi_2 and o21ai_2 drive back over
+111 to 130 um only and serve gated inputs and added terms. A spare flip-flop
+has its clock pin and reset pin on the tie net, so that it neither switches nor
+loads the clock tree. Using one means joining its clock pin to a clock
+buffer's leaf of the clk_core tree, never to a clock gate copy that drives
+registers directly, and its reset pin to the core reset tree, and checking
+hold and the clock figures after the change. The logic spares are
+``dont_touch`` in the flow, the flip-flops are not, since the tree builder stops
+on a ``dont_touch`` flip-flop, and the spare flip-flops stay off the scan
+chains.
+
+``make eco-layout`` makes such a change on the routed layout of release 1.3,
+which the whole flow rebuilds and eco/release_1.3.sha256 identifies. It routes
+the changed nets while every other wire and the metal fill are held, so that
+only mcon, met1 to met4 and their vias change. Its trial, which turns
+``conv_thr`` back to 256 on six bits, reached 0.521 ns of slew at ss at worst
+(run 19).
 
 .. image:: ../runs/marked.png
    :width: 600
@@ -509,16 +569,10 @@ them from any folder.
 Open items
 ----------
 
-Release 1.2.1 leaves two items of the sign-off open, and they are listed in
-signoff/pending:
-
-- Nine nets of the inverter pairs of ``conv_thr`` bits 3, 5, 6 and 9 reach up to
-  1.28 ns of slew at ss, against the 1 ns limit (section "Spare cells"). They
-  change only when a thresholds packet applies.
-- The sign-off's equivalence check pairs registers one to one and cannot pair
-  the six ``conv_thr`` flip-flops that hold their bit's complement. Three
-  eqcheck proofs, from the ECO netlist through a copy without the inverter
-  pairs and the synthesis of the patched RTL to that RTL, stand in.
+Release 1.3 leaves no item of the sign-off open: signoff/pending is empty.
+The slew misses and the equivalence item of release 1.2.1 end with it, since
+the reset value is in the base layers and no register holds its bit's
+complement.
 
 The points below lie outside what the sign-off and the project's own checks
 prove.
@@ -529,12 +583,14 @@ prove.
   the power and the IR drop are estimates too. Their view charges energy only
   at clock edges, so the SRAM part of the power saving is what that view shows
   (section "Power").
-- The Liberty model at ss asks 0.078 ns more hold at ``smp_valid`` than flat
-  timing of the routed block in OpenROAD gives, beyond the 0.020 ns that
-  ``make check-views`` allows. The model agrees with the router's own timer
-  there, and every other figure is within the tolerance.
-- The 252 spare cells left unused are tied off and take part in no test. A spare flip-flop put
-  to use needs a scan connection of its own if it is to be tested.
+- The 2,341 spare cells are tied off and take part in no test. A spare
+  flip-flop put to use needs a scan connection of its own if it is to be
+  tested, and one on a gated clock takes a clock buffer's leaf (section "Spare
+  cells"). A change of every bit of a wide register in one place needs more
+  spares than one cluster holds.
+- Three setup classes are 0.09 to 0.29 ns lower than in release 1.2, from the
+  new synthesis, its placement and power recovery (run 20); each keeps more
+  than 1.0 ns.
 - ``shift`` is not searched for crossings.
 - Metal density is not checked and crosstalk is not judged.
 - The equivalence proof holds ``scan_en`` at 0 and leaves out ``scan_out``,

@@ -178,6 +178,26 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 359,474 um2
      - 18_release.rst
+   * - 19
+     - e430648 to 2a269f0, recorded at 10ec4de
+     - the spare plan of release 1.3: six candidate layouts by the whole flow, sign-off runs with ``--only``, the trial of the plan by a metal-only reverse change, and the whole sign-off of the sixth with ``--record``, SIGNOFF PASS
+     - +0.771 ns
+     - 0
+     - +0.129 ns
+     - 0
+     - 0
+     - 372,831 um2
+     - 19_spare_plan.rst
+   * - 20
+     - 10ec4de, clean clone
+     - release run of 1.3: the whole flow to GDS, ``signoff run --release``, views, worst paths, SRAM margin, gate-level runs, spare report and spare reach
+     - +0.771 ns
+     - 0
+     - +0.129 ns
+     - 0
+     - 0
+     - 372,831 um2
+     - 20_release.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
