@@ -910,3 +910,162 @@ inverters came from the two clusters nearest the register (cluster 4 at about
 so the a22o_1 ahead of D, the flip-flop's own Q and the weaker spares drove up
 to 1.28 ns of slew at ss on bits 3, 5, 6 and 9, over the 1 ns limit
 (runs/17_eco.rst). The spare plan of release 1.3 answers that miss.
+
+SRAM views
+----------
+
+The kit gives sky130_sram_1kbyte_1rw1r_32x256_8 a typical Liberty view only,
+and its read arc (0.34 to 0.48 ns after the falling edge) is far shorter than
+a 256x32 array takes. The block is therefore timed on views characterized
+from the macro's transistor netlist at its own three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view corner
+     - devices
+     - supply
+     - temperature
+   * - ss_100C_1v60
+     - ss
+     - 1.60 V
+     - 100 C
+   * - tt_025C_1v80
+     - tt
+     - 1.80 V
+     - 25 C
+   * - ff_n40C_1v95
+     - ff
+     - 1.95 V
+     - -40 C
+
+Netlist and models
+~~~~~~~~~~~~~~~~~~
+
+The netlist is the kit's plain SPICE of the macro (143,910 devices, with
+8,192 dual-port bit cells and the replica column), simulated in ngspice with
+the kit's combined device models. The same file serves the characterizer, the
+sign-off's models check and the project's own arc check, so that all three
+simulate one circuit.
+
+Each device of the kit's SPICE calls a subcircuit that holds its own model
+cards, and ngspice copies those cards for every instance. With 144,000
+devices the parser then spends its time in model lookups: a deck of the whole
+macro had not finished reading after 34 minutes. ``sram/netlist.py`` therefore
+writes the netlist with one wrapper for each of the 21 device sizes, whose
+model cards stand at the top level with the subcircuit's parameters set to that
+size. The circuit, the model equations and every parameter value stay the
+same, and the deck reads in about a minute. ``make sram-netlist-check`` drives
+every device size through one gate ramp in two decks, one with the kit's
+subcircuit and one with the wrapper, and compares the drain and source currents
+at eight times: they are equal at every corner (a relative difference of 0),
+and one changed threshold parameter is seen as a failure.
+
+The layout's netlist, extracted with coupling capacitance, is measured once at
+tt on the read arc against the plain one. It is taken for the views only if a
+whole characterization on it fits the run plan below.
+
+Characterization
+~~~~~~~~~~~~~~~~
+
+The views are written by the memory compiler's own characterizer (OpenRAM
+1.2.48, its stand-alone mode) from the macro's configuration in the compiler's
+tree. ``sram/characterize.py`` runs it with these settings, each for a reason
+that the compiler's defaults do not meet here:
+
+* the combined models in place of the ngspice folder that the compiler's
+  technology names,
+* the bit-cell and sense-enable node names of the kit's macro, which was
+  compiled with one array level fewer than this compiler writes,
+* a stub for the compiler's environment activation, which it runs around every
+  simulation,
+* only the measured nodes saved, a step limit of 100 ps instead of 10 ps, and
+  the KLU solver, since the error control sets the step at every edge and a
+  150 ns deck then takes about 80 minutes at ss instead of about four hours.
+
+The characterizer measures the figures as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - how it is measured
+   * - read delay and output slew
+     - 50% of the falling clock edge to 50% of ``dout``, and 10% to 90% of ``dout``, reading bit 31 of word 255 (row 127, column 63, the corner of the array farthest from the decoder and the sense amplifiers) on both ports, at every grid point, at the minimum period
+   * - minimum period
+     - bisection from a feasible period down to the shortest at which both ports still read the right word with the read delays within 5% of those at the feasible period
+   * - minimum pulse width
+     - half the minimum period, on each clock pin
+   * - setup and hold
+     - bisection of the data edge against the clock on the macro's input flip-flop (the same cell latches ``csb``, ``web``, ``addr``, ``wmask`` and ``din``), until the stored value turns, over the grid's slews on both edges
+   * - leakage
+     - supply current with both ports deselected
+   * - read and write energy
+     - supply charge over a read cycle and a write cycle, less leakage
+
+The read is self-timed. After the falling edge the word line rises, and a
+replica column of bit cells discharges a replica bit line that fires the
+sense-amplifier enable, so the enable tracks the array across corners. The
+characterizer checks in every simulation that the enable fires within the
+period, that the bit cell holds the written value, and that ``dout`` carries
+it. At ss the bit lines discharge slowly and the enable comes late, so a
+period whose low phase ends before the read completes fails that check, and
+the bisection sets the minimum period above it. The block reads after the
+falling edge and captures at the next rising edge, so its own limits are the
+read delay against the 6.51 ns half cycle and the minimum period against
+13.02 ns.
+
+Grids
+~~~~~
+
+Every table is indexed by one input slew (clock and data alike) and by the load
+on ``dout``. The grids cover what the routed block presents at the SRAM pins,
+read from release 1.3's layout with its sign-off parasitics (``make
+sram-pins``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - slews at the pins
+     - slew index
+     - ``dout1`` load
+     - load index
+   * - ss_100C_1v60
+     - 0.053 to 0.606 ns (clocks 0.109 to 0.244 ns)
+     - 0.05, 0.2, 0.65 ns
+     - 4.06 to 17.29 fF
+     - 4, 18 fF
+   * - tt_025C_1v80
+     - between ss and ff
+     - 0.04, 0.15, 0.45 ns
+     - between ss and ff
+     - 4, 18 fF
+   * - ff_n40C_1v95
+     - 0.024 to 0.247 ns (clocks 0.043 to 0.109 ns)
+     - 0.02, 0.1, 0.26 ns
+     - 3.92 to 16.81 fF
+     - 4, 17 fF
+
+``dout0`` is unconnected in the block, since port 0 only writes. Points are
+added where the sign-off's check between grid points needs them.
+
+Run plan
+~~~~~~~~
+
+One deck of the whole macro reads in about 55 seconds and then simulates about
+1.8 ns a minute at ss with the settings above, so the characterizer's first
+deck (15 cycles of 10 ns) takes about 80 minutes. A corner needs about 20 such
+decks in sequence (one or two at the feasible period, about five for each read
+port's minimum-period bisection, two for leakage and six for the grid), and
+each is shorter as the period falls. The flip-flop decks of setup and hold take
+minutes.
+
+The three corners run side by side, each in one ngspice process with one
+thread (this ngspice has no parallel model evaluation). Every simulation is a
+piece: ``sram/characterize.py`` keeps its output in ``sram/pieces/CORNER/``
+under the hash of its decks, and a rerun reads a kept piece back in place of
+simulating it. A stop therefore loses at most the three simulations in flight,
+and the pieces are committed as they end. ``sram/pieces/CORNER.log`` lists
+each simulation with its time. ``make sram-views`` rebuilds the three views
+from the committed pieces in minutes, and from nothing in about a day.

@@ -1,0 +1,54 @@
+SRAM_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_VIEWS := $(foreach corner,$(SRAM_VIEW_CORNERS),sram/views/$(SRAM)_$(corner).lib)
+SRAM_SPICE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice/$(SRAM).spice
+SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.tech/combined/sky130.lib.spice
+OPENRAM_ROOT ?= /opt/openram
+SRAM_WORK := $(abspath build/sram)
+SRAM_PYTHON := $(SRAM_WORK)/venv/bin/python
+
+# process, supply and temperature from the corner's name
+sram_process = $(word 1,$(subst _, ,$(1)))
+sram_temp = $(subst n,-,$(subst C,,$(word 2,$(subst _, ,$(1)))))
+sram_vdd = $(subst v,.,$(word 3,$(subst _, ,$(1))))
+
+# index grids, from the slews and loads at the block's SRAM pins (doc/plan.rst, SRAM views)
+include sram/grid.mk
+
+.PHONY: sram-views sram-netlist sram-netlist-check
+
+sram-views: $(SRAM_VIEWS)
+
+sram-netlist: $(foreach corner,$(SRAM_VIEW_CORNERS),$(SRAM_WORK)/$(corner)/netlist.sp)
+
+# the characterizer wants numpy below 2, which the system python does not have
+$(SRAM_WORK)/venv/ready:
+	@mkdir -p $(@D)
+	python3 -m venv $(SRAM_WORK)/venv
+	$(SRAM_PYTHON) -m pip install --quiet --disable-pip-version-check 'numpy<2' scipy scikit-learn
+	@touch $@
+
+$(SRAM_WORK)/%/netlist.sp: $(SRAM_SPICE) sram/netlist.py
+	@mkdir -p $(@D)
+	python3 sram/netlist.py --models $(SRAM_MODELS) --corner $(call sram_process,$*) --netlist $< --out $@
+
+sram-netlist-check: sram-netlist
+	@status=0; for corner in $(SRAM_VIEW_CORNERS); do \
+	  python3 sram/check_netlist.py --models $(SRAM_MODELS) --corner $$(echo $$corner | cut -d_ -f1) \
+	    --vdd $$(echo $$corner | cut -d_ -f3 | tr v .) --temp $$(echo $$corner | cut -d_ -f2 | tr -d C | tr n -) \
+	    --rewritten $(SRAM_WORK)/$$corner/netlist.sp --work $(SRAM_WORK)/$$corner/check || status=1; \
+	done; exit $$status
+
+# the characterizer runs in its own folder, so that no .spiceinit of the project's reaches ngspice
+sram/views/$(SRAM)_%.lib: $(SRAM_WORK)/%/netlist.sp sram/characterize.py sram/openram_config.py sram/grid.mk \
+  $(SRAM_WORK)/venv/ready
+	@mkdir -p $(@D) sram/pieces/$* $(SRAM_WORK)/$*/work $(SRAM_WORK)/conda/bin
+	@echo 'conda() { :; }' > $(SRAM_WORK)/conda/bin/activate
+	cd $(SRAM_WORK)/$* && PYTHONPATH=$(OPENRAM_ROOT) CONDA_HOME=$(SRAM_WORK)/conda \
+	  $(SRAM_PYTHON) $(abspath sram/characterize.py) --corner $* \
+	  --process $(shell echo $(call sram_process,$*) | tr a-z A-Z) --vdd $(call sram_vdd,$*) --temp $(call sram_temp,$*) \
+	  --netlist $(SRAM_WORK)/$*/netlist.sp --models $(SRAM_MODELS) \
+	  --slews $(SRAM_SLEWS_$*) --loads $(SRAM_LOADS_$*) \
+	  --pieces $(abspath sram/pieces/$*) --work $(SRAM_WORK)/$*/work --lib $(abspath $@).new \
+	  --log $(abspath sram/pieces/$*.log) > $(SRAM_WORK)/$*/characterize.log 2>&1 \
+	  || { tail -30 $(SRAM_WORK)/$*/characterize.log; exit 1; }
+	mv $@.new $@
