@@ -20,6 +20,7 @@ DEVICES = (
     "sky130_fd_pr__special_nfet_latch",
     "sky130_fd_pr__special_pfet_latch",
 )
+DIFFUSION = ("ad", "as", "pd", "ps", "nrd", "nrs", "sa", "sb", "sd")
 
 
 def logical_lines(path):
@@ -121,15 +122,34 @@ class Device:
         self.local = {key.lower() for key, _ in self.defaults}
         self.model_base = self.element.split()[5]
 
-    def rename(self, text, prefix):
+        # parameters that the model cards read, directly or through other parameters
+        expressions = dict((key.lower(), value) for key, value in self.defaults)
+        pending = set(self.names(" ".join(self.models)))
+        self.bound = set()
+        while pending:
+            name = pending.pop()
+            if name not in self.bound:
+                self.bound.add(name)
+                pending |= set(self.names(expressions[name]))
+
+    def names(self, text):
+        found = []
+        for match in re.finditer(r"\{[^}]*\}|'[^']*'", text):
+            found += [word.lower() for word in re.findall(r"(?<![\w.])([A-Za-z_]\w*)(?![\w(])", match.group(0))
+                      if word.lower() in self.local]
+        return found
+
+    def rename(self, text, prefix, kept=()):
         def expression(match):
-            inner = re.sub(r"(?<![\w.])([A-Za-z_]\w*)(?![\w(])",
-                           lambda word: prefix + word.group(1).lower() if word.group(1).lower() in self.local else word.group(1),
-                           match.group(0))
-            return inner
+            def word(found):
+                name = found.group(1).lower()
+                if name in self.local and name not in kept:
+                    return prefix + name
+                return found.group(1)
+            return re.sub(r"(?<![\w.])([A-Za-z_]\w*)(?![\w(])", word, match.group(0))
         return re.sub(r"\{[^}]*\}|'[^']*'", expression, text)
 
-    def write(self, out, tag, given):
+    def write(self, out, tag, given, free):
         prefix = tag + "_"
         values = {}
         for key, value in self.defaults:
@@ -144,9 +164,10 @@ class Device:
             words = card.split(None, 2)
             out.write(f".model {prefix}{words[1]} {self.rename(words[2], prefix)}\n")
         element = self.element.split(None, 6)
-        out.write(f".subckt {tag} {' '.join(self.ports)}\n")
+        header = "".join(f" {key}={{{prefix}{key}}}" for key in free)
+        out.write(f".subckt {tag} {' '.join(self.ports)}{header}\n")
         model = prefix + element[5] if self.models else element[5]
-        out.write(f"m0 {' '.join(element[1:5])} {model} {self.rename(element[6], prefix)}\n")
+        out.write(f"m0 {' '.join(element[1:5])} {model} {self.rename(element[6], prefix, free)}\n")
         out.write(f".ends {tag}\n")
 
 
@@ -161,6 +182,7 @@ def main():
     found = {}
     read_section(os.path.abspath(args.models), args.corner.lower(), found, set())
 
+    devices = {name: Device(name, entry) for name, entry in found.items()}
     sizes = {}
     body = []
     for line in logical_lines(args.netlist):
@@ -174,20 +196,26 @@ def main():
                 given = dict(assignments(" ".join(word for word in words[1:] if "=" in word)))
                 multiplier = {key: value for key, value in given.items() if key.lower() == "m"}
                 given = {key: value for key, value in given.items() if key.lower() != "m"}
-                key = (cell, tuple(sorted((k.lower(), float(v)) for k, v in given.items())))
+                device = devices[cell]
+                # parameters that reach only the device line, such as extracted diffusion
+                # areas, are passed to the wrapper, so that sizes are not split by them
+                free = tuple(sorted(key.lower() for key in given
+                                    if key.lower() in DIFFUSION and key.lower() not in device.bound))
+                fixed = {key: value for key, value in given.items() if key.lower() not in free}
+                key = (cell, tuple(sorted((k.lower(), float(v)) for k, v in fixed.items())), free)
                 if key not in sizes:
-                    sizes[key] = (f"dev{len(sizes)}", given)
+                    sizes[key] = (f"dev{len(sizes)}", fixed, free)
                 line = " ".join([words[0]] + positional[:-1] + [sizes[key][0]] +
+                                [f"{k.lower()}={v}" for k, v in given.items() if k.lower() in free] +
                                 [f"m={value}" for value in multiplier.values()])
         body.append(line)
 
-    devices = {name: Device(name, entry) for name, entry in found.items()}
     with open(args.out, "w") as out:
         out.write(f"* {os.path.basename(args.netlist)} with one model set for each device size, "
                   f"section {args.corner} of the combined models\n")
-        for (cell, _), (tag, given) in sizes.items():
+        for (cell, _, _), (tag, given, free) in sizes.items():
             out.write(f"* {tag}: {cell} {' '.join(f'{k}={v}' for k, v in given.items())}\n")
-            devices[cell].write(out, tag, given)
+            devices[cell].write(out, tag, given, free)
         for line in body:
             out.write(line + "\n")
     print(f"{len(sizes)} device sizes from {len(found)} device subcircuits")
