@@ -7,12 +7,15 @@ characterization therefore resumes at the simulation that it was in.
 """
 
 import argparse
+import atexit
 import datetime
 import hashlib
+import inspect
 import json
 import os
 import re
 import shutil
+import subprocess
 import sys
 import time
 
@@ -31,6 +34,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--lib", required=True, help="Liberty file to write")
     parser.add_argument("--log", required=True, help="one line for each simulation")
+    parser.add_argument("--ahead", type=int, default=3, help="decks simulated in the background at once")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work) + "/"
@@ -59,11 +63,19 @@ def main():
     from openram.characterizer import stimuli
     simulate = stimuli.run_sim
     log = open(args.log, "a")
+    ahead = os.path.join(work, "ahead")
+    running = {}
+    queued = []
+    atexit.register(lambda: [entry[0].kill() for entry in running.values()])
 
-    def run_sim(self, name):
+    def note(key, text, title):
+        log.write(f"{datetime.datetime.now():%H:%M:%S} {args.corner} {key} {text}: {title}\n")
+        log.flush()
+
+    def prepare(name):
+        """Tidy the deck that the characterizer wrote and return its key, decks and title."""
         decks = [os.path.join(OPTS.openram_temp, name)]
-        text = open(decks[0]).read()
-        tidy(decks[0], text)
+        tidy(decks[0], open(decks[0]).read())
         text = open(decks[0]).read()
         for include in re.findall(r"^\.include\s+\"?([^\"\s]+)\"?", text, re.M | re.I):
             decks.append(include)
@@ -72,24 +84,136 @@ def main():
         for path in decks:
             content = open(path).read().replace(OPTS.openram_temp, "WORK/").replace(models, "MODELS")
             digest.update(content.encode())
-        key = digest.hexdigest()[:20]
+        return digest.hexdigest()[:20], decks, text.splitlines()[0].lstrip("* ").strip()
+
+    def keep(key, result):
         piece = os.path.join(pieces, f"{key}.lis")
-        result = os.path.join(OPTS.openram_temp, "timing.lis")
-        title = text.splitlines()[0].lstrip("* ").strip()
-        if os.path.exists(piece):
-            shutil.copyfile(piece, result)
-            log.write(f"{datetime.datetime.now():%H:%M:%S} {args.corner} {key} kept: {title}\n")
-            log.flush()
-            return
-        start = time.time()
-        simulate(self, name)
         shutil.copyfile(result, piece + ".new")
         os.replace(piece + ".new", piece)
-        log.write(f"{datetime.datetime.now():%H:%M:%S} {args.corner} {key} {time.time() - start:.0f} s: {title}\n")
-        log.flush()
 
-    # ngspice would keep every node of the macro, so only the measured nodes are saved. The step limit of 10 ps is raised to 100 ps, since the error control
-    # sets the step at the edges, and KLU takes the place of the default solver.
+    def launch(key, folder, title):
+        process = subprocess.Popen([OPTS.spice_exe, "-b", "-o", os.path.join(folder, "timing.lis"),
+                                    os.path.join(folder, "stim.sp")], cwd=folder,
+                                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        running[key] = (process, folder, title, time.time())
+
+    def reap(block_on=None):
+        """Keep finished decks as pieces and start queued ones while slots are free."""
+        while True:
+            for key, (process, folder, title, begun) in list(running.items()):
+                if process.poll() is not None:
+                    del running[key]
+                    # the characterizer takes exit status 1 from ngspice as warnings only
+                    if process.returncode > 1:
+                        sys.exit(f"ngspice failed on the deck started ahead in {folder}")
+                    keep(key, os.path.join(folder, "timing.lis"))
+                    note(key, f"{time.time() - begun:.0f} s ahead", title)
+            while queued and len(running) < args.ahead:
+                launch(*queued.pop(0))
+            if block_on is None or block_on not in running:
+                return
+            time.sleep(10)
+
+    def start_ahead(name):
+        """Start the deck just written in the background, to be read when it is asked for."""
+        key, decks, title = prepare(name)
+        if os.path.exists(os.path.join(pieces, f"{key}.lis")) or key in running or \
+                any(entry[0] == key for entry in queued):
+            return
+        folder = os.path.join(ahead, key)
+        os.makedirs(folder, exist_ok=True)
+        text = open(decks[0]).read()
+        for include in decks[1:]:
+            if os.path.dirname(include) == os.path.normpath(OPTS.openram_temp) and include.endswith("_meas.sp"):
+                copy = os.path.join(folder, os.path.basename(include))
+                shutil.copyfile(include, copy)
+                text = text.replace(include, copy)
+        with open(os.path.join(folder, "stim.sp"), "w") as handle:
+            handle.write(text)
+        queued.append((key, folder, title))
+        reap()
+
+    def run_sim(self, name):
+        key, decks, title = prepare(name)
+        piece = os.path.join(pieces, f"{key}.lis")
+        result = os.path.join(OPTS.openram_temp, "timing.lis")
+        for index, entry in enumerate(queued):
+            if entry[0] == key:
+                launch(*queued.pop(index))
+                break
+        if key in running:
+            reap(block_on=key)
+        if os.path.exists(piece):
+            shutil.copyfile(piece, result)
+            note(key, "kept", title)
+            return
+        begun = time.time()
+        simulate(self, name)
+        keep(key, result)
+        note(key, f"{time.time() - begun:.0f} s", title)
+
+    stimuli.run_sim = run_sim
+
+    # decks that do not depend on each other are started together: the second read port
+    # at the first feasible period, every grid point at the minimum period, both leakage
+    # decks, and in the minimum-period bisection the two periods that could come next
+    from openram.characterizer import delay
+    from openram.characterizer.charutils import relative_compare
+    grid = delay.simulate_loads_and_slews
+    leakage = delay.run_power_simulation
+    attempt = delay.try_period
+
+    def simulate_loads_and_slews(self, load_slews, leakage_offset):
+        self.targ_read_ports = self.read_ports
+        self.targ_write_ports = self.write_ports
+        for load, slew in load_slews:
+            self.set_load_slew(load, slew)
+            self.write_delay_stimulus()
+            start_ahead(self.delay_stim_sp)
+        return grid(self, load_slews, leakage_offset)
+
+    def run_power_simulation(self):
+        for trim in (False, True):
+            self.write_power_stimulus(trim=trim)
+            start_ahead(self.power_stim_sp)
+        return leakage(self)
+
+    def try_period(self, feasible_delays):
+        caller = inspect.currentframe().f_back.f_locals
+        if {"lb_period", "ub_period", "target_period"} <= caller.keys():
+            target = self.period
+            lower, upper = caller["lb_period"], caller["ub_period"]
+            for passed in (True, False):
+                low, high = (lower, target) if passed else (target, upper)
+                if not relative_compare(high, low, error_tolerance=0.05):
+                    self.period = 0.5 * (high + low)
+                    self.write_delay_stimulus()
+                    start_ahead(self.delay_stim_sp)
+            self.period = target
+        return attempt(self, feasible_delays)
+
+    feasible = delay.find_feasible_period_one_port
+
+    def find_feasible_period_one_port(self, port):
+        if port == self.read_ports[0]:
+            for other in self.read_ports[1:]:
+                self.targ_write_ports = [self.write_ports[0]]
+                self.targ_read_ports = [other]
+                self.period = float(tech.spice["feasible_period"])
+                self.write_delay_stimulus()
+                start_ahead(self.delay_stim_sp)
+            self.targ_write_ports = []
+            self.targ_read_ports = []
+        return feasible(self, port)
+
+    delay.find_feasible_period_one_port = find_feasible_period_one_port
+    delay.simulate_loads_and_slews = simulate_loads_and_slews
+    delay.run_power_simulation = run_power_simulation
+    delay.try_period = try_period
+
+    # ngspice would keep every node of the macro, so only the measured nodes are saved.
+    # The step limit of 10 ps is raised to 100 ps, since the error control sets the step
+    # at the edges, and KLU takes the place of the default solver.
     def tidy(path, text):
         measured = set()
         for include in re.findall(r"^\.include\s+\"?([^\"\s]+)\"?", text, re.M | re.I):
@@ -108,8 +232,6 @@ def main():
             lines.append(line)
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-
-    stimuli.run_sim = run_sim
 
     from openram.characterizer import fake_sram, lib
     sram = fake_sram(name=OPTS.output_name, word_size=OPTS.word_size, num_words=OPTS.num_words,

@@ -6,6 +6,10 @@ OPENRAM_ROOT ?= /opt/openram
 SRAM_WORK := $(abspath build/sram)
 SRAM_PYTHON := $(SRAM_WORK)/venv/bin/python
 
+# ngspice runs one thread here; each corner runs its next deck and up to this many more
+# side by side (doc/plan.rst, run plan)
+SRAM_AHEAD ?= 3
+
 # process, supply and temperature from the corner's name
 sram_process = $(word 1,$(subst _, ,$(1)))
 sram_temp = $(subst n,-,$(subst C,,$(word 2,$(subst _, ,$(1)))))
@@ -49,6 +53,6 @@ sram/views/$(SRAM)_%.lib: $(SRAM_WORK)/%/netlist.sp sram/characterize.py sram/op
 	  --netlist $(SRAM_WORK)/$*/netlist.sp --models $(SRAM_MODELS) \
 	  --slews $(SRAM_SLEWS_$*) --loads $(SRAM_LOADS_$*) \
 	  --pieces $(abspath sram/pieces/$*) --work $(SRAM_WORK)/$*/work --lib $(abspath $@).new \
-	  --log $(abspath sram/pieces/$*.log) > $(SRAM_WORK)/$*/characterize.log 2>&1 \
+	  --log $(abspath sram/pieces/$*.log) --ahead $(SRAM_AHEAD) > $(SRAM_WORK)/$*/characterize.log 2>&1 \
 	  || { tail -30 $(SRAM_WORK)/$*/characterize.log; exit 1; }
 	mv $@.new $@
