@@ -3,7 +3,9 @@
 
 Every ngspice run is kept in the pieces folder under the hash of its decks, and a
 run found there is read back in place of simulating it again. A stopped
-characterization therefore resumes at the simulation that it was in.
+characterization therefore resumes at the simulations that it was in. Every deck
+runs in a folder of its own with the same start-up file, whether the characterizer
+asks for it or it was started ahead.
 """
 
 import argparse
@@ -15,6 +17,7 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -61,12 +64,20 @@ def main():
         tech.spice["fet_libraries"][process] = [[models, process.lower()]]
 
     from openram.characterizer import stimuli
-    simulate = stimuli.run_sim
     log = open(args.log, "a")
     ahead = os.path.join(work, "ahead")
     running = {}
     queued = []
     atexit.register(lambda: [entry[0].kill() for entry in running.values()])
+    signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(f"stopped by signal {number}"))
+    signal.signal(signal.SIGHUP, lambda number, frame: sys.exit(f"stopped by signal {number}"))
+    version = subprocess.run([OPTS.spice_exe, "-v"], capture_output=True, text=True).stdout
+    version = re.search(r"ngspice-\S+", version)
+    if not version:
+        sys.exit(f"no version from {OPTS.spice_exe} -v")
+    release = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(models))), ".config", "nodeinfo.json")
+    setup = version.group(0) + open(release).read()
+    compiler = os.path.dirname(os.path.abspath(openram.__file__))
 
     def note(key, text, title):
         log.write(f"{datetime.datetime.now():%H:%M:%S} {args.corner} {key} {text}: {title}\n")
@@ -76,19 +87,34 @@ def main():
         """Tidy the deck that the characterizer wrote and return its key, decks and title."""
         decks = [os.path.join(OPTS.openram_temp, name)]
         tidy(decks[0], open(decks[0]).read())
+        # every run reads the kit's models in ngspice's own mode, as the sign-off does, and
+        # not in the HSPICE mode that the characterizer sets for its own runs
+        with open(os.path.join(OPTS.openram_temp, ".spiceinit"), "w") as handle:
+            handle.write("set ng_nomodcheck\n")
         text = open(decks[0]).read()
         for include in re.findall(r"^\.include\s+\"?([^\"\s]+)\"?", text, re.M | re.I):
             decks.append(include)
-        # paths are taken out, so that a clone elsewhere finds the same pieces
-        digest = hashlib.sha256()
+        # paths are taken out, so that a clone elsewhere finds the same pieces; the
+        # simulator's version and start-up file and the kit's release are part of the key
+        digest = hashlib.sha256(setup.encode())
+        spiceinit = os.path.join(os.path.dirname(decks[0]), ".spiceinit")
+        if os.path.exists(spiceinit):
+            digest.update(open(spiceinit, "rb").read())
         for path in decks:
             content = open(path).read().replace(OPTS.openram_temp, "WORK/").replace(models, "MODELS")
+            content = content.replace(compiler, "COMPILER")
             digest.update(content.encode())
         return digest.hexdigest()[:20], decks, text.splitlines()[0].lstrip("* ").strip()
 
     def keep(key, result):
+        """Keep the measurements of a finished run, or stop on a run that did not finish."""
+        text = open(result, errors="replace").read()
+        if "Total analysis time" not in text:
+            sys.exit(f"the simulation behind {result} did not finish")
+        lines = [line.strip() for line in text.splitlines() if re.match(r"^\s*[A-Za-z_]\w*\s*=\s*\S", line)]
         piece = os.path.join(pieces, f"{key}.lis")
-        shutil.copyfile(result, piece + ".new")
+        with open(piece + ".new", "w") as handle:
+            handle.write("\n".join(lines) + "\n")
         os.replace(piece + ".new", piece)
 
     def launch(key, folder, title):
@@ -104,10 +130,10 @@ def main():
                 if process.poll() is not None:
                     del running[key]
                     # the characterizer takes exit status 1 from ngspice as warnings only
-                    if process.returncode > 1:
-                        sys.exit(f"ngspice failed on the deck started ahead in {folder}")
+                    if process.returncode not in (0, 1):
+                        sys.exit(f"ngspice failed on the deck in {folder}")
                     keep(key, os.path.join(folder, "timing.lis"))
-                    note(key, f"{time.time() - begun:.0f} s ahead", title)
+                    note(key, f"{time.time() - begun:.0f} s", title)
             while queued and len(running) < args.ahead:
                 launch(*queued.pop(0))
             if block_on is None or block_on not in running:
@@ -115,13 +141,16 @@ def main():
             time.sleep(10)
 
     def start_ahead(name):
-        """Start the deck just written in the background, to be read when it is asked for."""
+        """Queue the deck just written, to be read when the characterizer asks for it."""
         key, decks, title = prepare(name)
         if os.path.exists(os.path.join(pieces, f"{key}.lis")) or key in running or \
                 any(entry[0] == key for entry in queued):
-            return
+            return key, title
         folder = os.path.join(ahead, key)
         os.makedirs(folder, exist_ok=True)
+        spiceinit = os.path.join(os.path.dirname(decks[0]), ".spiceinit")
+        if os.path.exists(spiceinit):
+            shutil.copyfile(spiceinit, os.path.join(folder, ".spiceinit"))
         text = open(decks[0]).read()
         for include in decks[1:]:
             if os.path.dirname(include) == os.path.normpath(OPTS.openram_temp) and include.endswith("_meas.sp"):
@@ -132,25 +161,20 @@ def main():
             handle.write(text)
         queued.append((key, folder, title))
         reap()
+        return key, title
 
     def run_sim(self, name):
-        key, decks, title = prepare(name)
+        key, title = start_ahead(name)
         piece = os.path.join(pieces, f"{key}.lis")
-        result = os.path.join(OPTS.openram_temp, "timing.lis")
-        for index, entry in enumerate(queued):
-            if entry[0] == key:
-                launch(*queued.pop(index))
-                break
-        if key in running:
+        if not os.path.exists(piece):
+            for index, entry in enumerate(queued):
+                if entry[0] == key:
+                    launch(*queued.pop(index))
+                    break
             reap(block_on=key)
-        if os.path.exists(piece):
-            shutil.copyfile(piece, result)
+        else:
             note(key, "kept", title)
-            return
-        begun = time.time()
-        simulate(self, name)
-        keep(key, result)
-        note(key, f"{time.time() - begun:.0f} s", title)
+        shutil.copyfile(piece, os.path.join(OPTS.openram_temp, "timing.lis"))
 
     stimuli.run_sim = run_sim
 
@@ -224,7 +248,7 @@ def main():
         for line in text.splitlines():
             if line.strip().lower() in (".plot v(*)", ".probe v(*)"):
                 continue
-            if line.strip().lower() == ".end" and measured:
+            if line.strip().lower() == ".end" and measured and not re.search(r"^\.save ", text, re.M):
                 lines.append(".save " + " ".join(sorted(measured)))
             match = re.match(r"^\.TRAN 10p (\S+) 0n 10p UIC$", line)
             if match:

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Compare every device size of the rewritten netlist with the kit's device in ngspice.
 
-Each size is driven with the same gate ramp and drain bias in two decks, one with
-the kit's subcircuit and one with the rewritten wrapper, and the drain and gate
-currents are measured at fixed times. Any difference beyond the solver's noise fails.
+Each size is driven with the same gate ramp in two decks, one with the kit's
+subcircuit and one with the rewritten wrapper, in saturation, in the linear region,
+with the body biased and with a multiplier of 4, and the drain and source currents
+are measured at fixed times. Any difference beyond the solver's noise fails.
 """
 
 import argparse
@@ -27,6 +28,10 @@ def sizes_of(rewritten):
     return sizes
 
 
+# bias cases: drain-source voltage, source-bulk voltage and multiplier
+CASES = {"sat": ("vdd", 0.0, 1), "lin": ("0.1", 0.0, 1), "body": ("vdd", 0.6, 1), "mult": ("vdd", 0.0, 4)}
+
+
 def deck(path, models, corner, vdd, temp, include, sizes, wrapped):
     with open(path, "w") as out:
         out.write("* device sizes against the kit\n")
@@ -34,22 +39,26 @@ def deck(path, models, corner, vdd, temp, include, sizes, wrapped):
         if include:
             out.write(f".include \"{include}\"\n")
         out.write(f".temp {temp}\n")
-        out.write(f"vdd vdd 0 {vdd}\n")
         out.write(f"vg g 0 pwl(0 0 0.5n 0 1n {vdd} 1.5n {vdd} 2n 0 2.5n {vdd} 3n 0)\n")
         for tag, cell, params in sizes:
-            device = f"{tag} " + " ".join(p for p in params.split() if p.lower().startswith("m=")) if wrapped \
-                else f"{cell} {params}"
-            if "pfet" in cell:
-                out.write(f"vd_{tag} d_{tag} 0 0\nvs_{tag} vdd s_{tag} 0\n")
-                out.write(f"x_{tag} d_{tag} g s_{tag} vdd {device}\n")
-            else:
-                out.write(f"vd_{tag} vdd d_{tag} 0\nvs_{tag} s_{tag} 0 0\n")
-                out.write(f"x_{tag} d_{tag} g s_{tag} 0 {device}\n")
+            for case, (drain, body, multiplier) in CASES.items():
+                name = f"{tag}_{case}"
+                device = f"{tag} m={multiplier}" if wrapped else f"{cell} {params} m={multiplier}"
+                swing = vdd if drain == "vdd" else float(drain)
+                if "pfet" in cell:
+                    out.write(f"vs_{name} s_{name} 0 {vdd}\nvd_{name} d_{name} 0 {vdd - swing}\n")
+                    out.write(f"vb_{name} b_{name} 0 {vdd + body}\n")
+                    out.write(f"x_{name} d_{name} g s_{name} b_{name} {device}\n")
+                else:
+                    out.write(f"vs_{name} s_{name} 0 0\nvd_{name} d_{name} 0 {swing}\n")
+                    out.write(f"vb_{name} b_{name} 0 {-body}\n")
+                    out.write(f"x_{name} d_{name} g s_{name} b_{name} {device}\n")
         out.write(".tran 5p 3.2n\n")
         for tag, _, _ in sizes:
-            for index, time in enumerate(TIMES_NS):
-                out.write(f".meas tran id_{tag}_{index} find i(vd_{tag}) at={time}n\n")
-                out.write(f".meas tran is_{tag}_{index} find i(vs_{tag}) at={time}n\n")
+            for case in CASES:
+                for index, time in enumerate(TIMES_NS):
+                    out.write(f".meas tran id_{tag}_{case}_{index} find i(vd_{tag}_{case}) at={time}n\n")
+                    out.write(f".meas tran is_{tag}_{case}_{index} find i(vs_{tag}_{case}) at={time}n\n")
         out.write(".end\n")
 
 
@@ -60,7 +69,7 @@ def measures(path, work):
     text = open(log).read()
     if result.returncode != 0 or "error" in text.lower():
         sys.exit(f"ngspice failed on {path}, see {log}")
-    values = dict(re.findall(r"^(i[ds]_dev\d+_\d+)\s*=\s*(\S+)", text, re.M))
+    values = dict(re.findall(r"^(i[ds]_dev\d+_[a-z]+_\d+)\s*=\s*(\S+)", text, re.M))
     return {key: float(value) for key, value in values.items()}
 
 
@@ -76,6 +85,9 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
+    # the start-up file of the characterization runs
+    with open(os.path.join(args.work, ".spiceinit"), "w") as handle:
+        handle.write("set ng_nomodcheck\n")
     sizes = sizes_of(args.rewritten)
     kit = os.path.join(args.work, "kit.sp")
     wrapped = os.path.join(args.work, "wrapped.sp")
@@ -83,7 +95,7 @@ def main():
     deck(wrapped, args.models, args.corner.lower(), args.vdd, args.temp, os.path.abspath(args.rewritten), sizes, True)
     reference = measures(kit, args.work)
     candidate = measures(wrapped, args.work)
-    expected = 2 * len(sizes) * len(TIMES_NS)
+    expected = 2 * len(sizes) * len(CASES) * len(TIMES_NS)
     if len(reference) != expected or set(reference) != set(candidate):
         sys.exit(f"expected {expected} measures in each deck, read {len(reference)} and {len(candidate)}")
 

@@ -18,7 +18,7 @@ sram_vdd = $(subst v,.,$(word 3,$(subst _, ,$(1))))
 # index grids, from the slews and loads at the block's SRAM pins (doc/plan.rst, SRAM views)
 include sram/grid.mk
 
-.PHONY: sram-views sram-netlist sram-netlist-check
+.PHONY: sram-views sram-netlist sram-netlist-check sram-netlist-check-test
 
 sram-views: $(SRAM_VIEWS)
 
@@ -45,9 +45,8 @@ sram-netlist-check: sram-netlist
 # the characterizer runs in its own folder, so that no .spiceinit of the project's reaches ngspice
 sram/views/$(SRAM)_%.lib: $(SRAM_WORK)/%/netlist.sp sram/characterize.py sram/openram_config.py sram/grid.mk \
   $(SRAM_WORK)/venv/ready
-	@mkdir -p $(@D) sram/pieces/$* $(SRAM_WORK)/$*/work $(SRAM_WORK)/conda/bin
-	@echo 'conda() { :; }' > $(SRAM_WORK)/conda/bin/activate
-	cd $(SRAM_WORK)/$* && PYTHONPATH=$(OPENRAM_ROOT) CONDA_HOME=$(SRAM_WORK)/conda \
+	@mkdir -p $(@D) sram/pieces/$* $(SRAM_WORK)/$*/work
+	cd $(SRAM_WORK)/$* && PYTHONPATH=$(OPENRAM_ROOT) \
 	  $(SRAM_PYTHON) $(abspath sram/characterize.py) --corner $* \
 	  --process $(shell echo $(call sram_process,$*) | tr a-z A-Z) --vdd $(call sram_vdd,$*) --temp $(call sram_temp,$*) \
 	  --netlist $(SRAM_WORK)/$*/netlist.sp --models $(SRAM_MODELS) \
@@ -56,3 +55,12 @@ sram/views/$(SRAM)_%.lib: $(SRAM_WORK)/%/netlist.sp sram/characterize.py sram/op
 	  --log $(abspath sram/pieces/$*.log) --ahead $(SRAM_AHEAD) > $(SRAM_WORK)/$*/characterize.log 2>&1 \
 	  || { tail -30 $(SRAM_WORK)/$*/characterize.log; exit 1; }
 	mv $@.new $@
+
+# the check must see one changed threshold voltage in one model card
+sram-netlist-check-test: $(SRAM_WORK)/ss_100C_1v60/netlist.sp
+	@mkdir -p $(SRAM_WORK)/check-test
+	sed '0,/vth0 = /s//vth0 = 0.01+/' $< > $(SRAM_WORK)/check-test/netlist.sp
+	@if python3 sram/check_netlist.py --models $(SRAM_MODELS) --corner ss --vdd 1.60 --temp 100 \
+	  --rewritten $(SRAM_WORK)/check-test/netlist.sp --work $(SRAM_WORK)/check-test/work; then \
+	  echo "sram-netlist-check-test: FAIL, the changed model card was not seen"; exit 1; \
+	else echo "sram-netlist-check-test: PASS, the changed model card was seen"; fi
