@@ -375,3 +375,65 @@ and the check reports each cluster's spread. The metal-only stage chose spares
 for one bit at a time from every inverting kind, and now takes the preferred
 kinds for each leg. Each cluster holds one spare flip-flop, so a change that
 adds several registers in one place takes them from the clusters around it.
+
+Release 1.4 SRAM views
+----------------------
+
+The plan for the SRAM views (plan, section "SRAM views") was checked against the
+requirements before the long runs, working four cases: the worst read pin at
+ss, a write followed by a read of the same word, hold at ff at a gated clock
+pin, and a run stopped halfway. One small deck of the macro's control logic,
+input flip-flops and sense amplifiers at ff (about 1,600 devices) gave the
+figures of V3, V4 and V8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The kit's plain SPICE has no wiring and gives every device zero diffusion area and perimeter, so bit lines, the replica bit line, word lines and ``dout`` carry gate capacitance only. Read delay, minimum period and clock insertion then come out short, and the position of the probed bit makes no difference.
+     - serious
+     - The read arc is measured at tt on the plain netlist and on the layout extracted with capacitance. The views are taken from the extracted netlist where a characterization on it fits the run plan. Otherwise each arc of the plain views is scaled by the extracted-to-plain ratio measured at ss and ff, and never by less than 1, and the views say which figures are scaled.
+     - ``make sram-extract sram-extracted-read``. Open: the ss and ff ratios are not yet measured.
+   * - V2
+     - The characterizer reads bit 31 of word 255. On port 1, whose decoder and sense amplifiers sit at the east and north edges, that cell is the nearest, not the farthest. The binding read in the block is u_tm1 ``dout1[30]`` into ``read_data[30]``, which allows about 4.18 ns of raw arc after the falling edge, not 6.51 ns.
+     - serious
+     - The own arc check measures all 32 bits of ``dout1`` on a word at each end of the array, and the block's check uses the worst bit. The plan states 4.18 ns as the figure to meet at u_tm1.
+     - ``make sram-arcs``, every bit of ``dout1``. Open until the views exist.
+   * - V3
+     - After a read, the read clock stops low with the chip select latched, so the word line of the last row read stays on with precharge off and the port-1 bit lines floating. A port-0 write into that row (tap pair 14 written into row 7, which the read of pair 15 left selected) must overcome those bit lines through the port-1 access devices.
+     - serious
+     - To be decided on the result of the test: the read port gets the same trailing deselect edge as the write port (the gate enabled in the cycle after each read, with ``csb1`` high), and the testbench model of the macro gives an unknown word for a port-0 write into a row that port 1 holds selected.
+     - A macro deck at ss and ff that reads row r, holds clk1 low, writes both words of row r through port 0, then reads them back. Open: not yet run.
+   * - V4
+     - The characterizer measures setup and hold on the input flip-flop alone with an ideal clock, while each pin's clock passes the macro's clock buffer (clk0 to ``clk_buf0`` 0.232 ns and clk1 to ``clk_buf1`` 0.200 ns at ff). Hold at the pins is then understated by about 0.2 ns, and the worst SRAM input (u_tm1 ``csb0``, +0.132 ns with the arcs at zero) may fail. Its clock-slew index is the data slew.
+     - serious
+     - Hold and setup are taken at the pins: the clock buffer's delay, measured for each port, corner and clock slew, is added to hold and taken from setup, or the bisection is run on a deck of the control logic with its flip-flops.
+     - Sign-off hold at ff on the corrected views, and one pin-level bisection against the table within 10 ps. Open.
+   * - V5
+     - Decks started ahead ran without the start-up file that the characterizer writes for its own runs (ngspice's HSPICE mode), under the same key, so a piece depended on which path ran it. In that mode the rewritten netlist also differs from the kit's by up to 61% at ss.
+     - serious
+     - Every deck runs through one launcher in ngspice's own mode, with the same start-up file beside it, and the key includes that file, the simulator's version and the kit's release. The pieces made before were discarded.
+     - ``make sram-netlist-check`` in that mode (exact at all three corners), and ``sram/pieces/CORNER.log``.
+   * - V6
+     - A killed or failed run could be kept as a piece, and a resumed bisection would then read it as a period too short. The plan also understated what a stop loses.
+     - serious
+     - A piece is kept only from a run that finished (its analysis statistics present, exit status 0 or 1), and it holds the measurements alone. The driver kills its simulations on a stop signal. The plan says that a stop loses the decks in flight, up to four for each corner.
+     - Own reading of ``sram/characterize.py``. A stop in mid-run has not been tried.
+
+Smaller findings were taken into the plan or listed. The load index of
+``dout`` runs from 2 to 30 fF, so the view's capacitance limit at its last
+index stays above the 27.56 fF of the kit's view that the spare plan uses (V7).
+The read data turns about 0.9 ns after the next rising edge at ff, when the
+sense amplifier reconnects to the precharging bit lines, and no arc models it
+(V8). The characterizer copies the fall transition of ``dout`` to the rise
+(V9), gives every input the flip-flop's 6.89 fF (V10), and sets the minimum
+pulse width to half the minimum period (V11), so those figures are estimates.
+It also judges a read by the last of its four bit-cell checks only (V12), which
+the own arc check covers by reading every bit back. The netlist check was
+widened to the linear region, body bias and a multiplier of 4 (V13).

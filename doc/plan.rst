@@ -981,7 +981,11 @@ that the compiler's defaults do not meet here:
   simulation,
 * only the measured nodes saved, a step limit of 100 ps instead of 10 ps, and
   the KLU solver, since the error control sets the step at every edge and a
-  150 ns deck then takes about 80 minutes at ss instead of about four hours.
+  150 ns deck then takes about 80 minutes at ss instead of about four hours,
+* ngspice in its own mode, as the sign-off runs it, in place of the HSPICE mode
+  that the characterizer sets for its runs. In that mode the rewritten netlist
+  no longer matches the kit's device by device, and the kit's models are
+  written for ngspice's own.
 
 The characterizer measures the figures as follows.
 
@@ -1035,19 +1039,21 @@ sram-pins``).
      - 0.053 to 0.606 ns (clocks 0.109 to 0.244 ns)
      - 0.05, 0.2, 0.65 ns
      - 4.06 to 17.29 fF
-     - 4, 18 fF
+     - 2, 30 fF
    * - tt_025C_1v80
      - between ss and ff
      - 0.04, 0.15, 0.45 ns
      - between ss and ff
-     - 4, 18 fF
+     - 2, 30 fF
    * - ff_n40C_1v95
      - 0.024 to 0.247 ns (clocks 0.043 to 0.109 ns)
      - 0.02, 0.1, 0.26 ns
      - 3.92 to 16.81 fF
-     - 4, 17 fF
+     - 2, 30 fF
 
-``dout0`` is unconnected in the block, since port 0 only writes. Points are
+``dout0`` is unconnected in the block, since port 0 only writes. The load
+index reaches 30 fF because the view's capacitance limit is its last index, and
+the spare plan counts on the 27.56 fF of the kit's view at ``dout1``. Points are
 added where the sign-off's check between grid points needs them.
 
 Run plan
@@ -1061,11 +1067,35 @@ port's minimum-period bisection, two for leakage and six for the grid), and
 each is shorter as the period falls. The flip-flop decks of setup and hold take
 minutes.
 
-The three corners run side by side, each in one ngspice process with one
-thread (this ngspice has no parallel model evaluation). Every simulation is a
-piece: ``sram/characterize.py`` keeps its output in ``sram/pieces/CORNER/``
-under the hash of its decks, and a rerun reads a kept piece back in place of
-simulating it. A stop therefore loses at most the three simulations in flight,
-and the pieces are committed as they end. ``sram/pieces/CORNER.log`` lists
-each simulation with its time. ``make sram-views`` rebuilds the three views
-from the committed pieces in minutes, and from nothing in about a day.
+The three corners run side by side. ngspice runs one thread here (it has no
+parallel model evaluation), so decks that do not depend on each other run as
+separate processes: the second read port at the feasible period, both
+candidates of each bisection step, the two leakage decks and the grid points.
+Each corner runs its next deck and up to three more (``SRAM_AHEAD``), which
+about halves its sequence to some ten rounds, and keeps 12 of the 15 cores busy
+at most.
+
+Every simulation is a piece. ``sram/characterize.py`` keeps the measurements of
+each finished run in ``sram/pieces/CORNER/`` under the hash of its decks, its
+start-up file, the simulator's version and the kit's release, with the paths
+taken out, and a rerun reads a kept piece back in place of simulating it. A
+stop therefore loses the decks in flight, up to four for each corner, and the
+pieces are committed as they end. ``sram/pieces/CORNER.log`` lists each
+simulation with its time. ``make sram-views`` rebuilds the three views from the
+committed pieces in minutes, and from nothing in about half a day.
+
+Figures that the views do not measure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plain netlist has no wiring, so its read delay, minimum period and clock
+insertion are short of the layout's. The read arc is measured at tt on both
+netlists (``make sram-extracted-read``), and the views are either taken from the
+extracted netlist or scaled by the measured ratio (design review V1). The
+characterizer takes setup and hold on the input flip-flop alone, without the
+macro's clock buffer (0.20 to 0.23 ns at ff), so hold at the pins is corrected
+by that delay (V4). It copies the fall transition of ``dout`` to the rise, gives
+every input 6.89 fF and sets the minimum pulse width to half the minimum period
+(V9 to V11). The binding read in the block is u_tm1 ``dout1[30]`` into
+``read_data[30]``, which allows about 4.18 ns of raw arc after the falling edge
+at ss (integration notes, section "SRAM timing"), and the own arc check
+(``make sram-arcs``) judges every bit of ``dout1`` against it (V2).
