@@ -64,3 +64,9 @@ sram-netlist-check-test: $(SRAM_WORK)/ss_100C_1v60/netlist.sp
 	  --rewritten $(SRAM_WORK)/check-test/netlist.sp --work $(SRAM_WORK)/check-test/work; then \
 	  echo "sram-netlist-check-test: FAIL, the changed model card was not seen"; exit 1; \
 	else echo "sram-netlist-check-test: PASS, the changed model card was seen"; fi
+
+# the testbench's model with the views' delays and limits, for the models check
+sram/model/$(SRAM).v: tb/models/$(SRAM).v sram/model.py $(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	python3 sram/model.py --model $< --ff sram/views/$(SRAM)_ff_n40C_1v95.lib \
+	  --tt sram/views/$(SRAM)_tt_025C_1v80.lib --ss sram/views/$(SRAM)_ss_100C_1v60.lib --out $@
