@@ -191,6 +191,7 @@ include scripts/eco_compare.mk
 include scripts/spare_reach.mk
 include scripts/sram_pins.mk
 include sram/views.mk
+include sram/check_arcs.mk
 
 # the whole sign-off on the final layout, then the project's own checks; both verdicts
 # are printed, and the target fails if either failed. A release run sets
