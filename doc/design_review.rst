@@ -409,7 +409,7 @@ figures of V3, V4 and V8.
      - After a read, the read clock stops low with the chip select latched, so the word line of the last row read stays on with precharge off and the port-1 bit lines floating. A port-0 write into that row (tap pair 14 written into row 7, which the read of pair 15 left selected) must overcome those bit lines through the port-1 access devices.
      - serious
      - To be decided on the result of the test: the read port gets the same trailing deselect edge as the write port (the gate enabled in the cycle after each read, with ``csb1`` high), and the testbench model of the macro gives an unknown word for a port-0 write into a row that port 1 holds selected.
-     - A macro deck at ss and ff that reads row r, holds clk1 low, writes both words of row r through port 0, then reads them back. Open: not yet run.
+     - ``make sram-held-row``, a macro deck at ss and ff that reads row 7, holds clk1 low, writes both words of row 7 through port 0, then reads them back, with a control that raises ``csb1`` on one more clk1 edge first. At ss the hazard sequence fails (run 21): the row's port-1 word line stays at 1.58 to 1.61 V while clk1 is stopped, and after the writes cells of the row sit between the rails (q 0.59 V and q_bar 0.70 V) or keep the old value. The control and the ff run had not finished. Open, and the fix is needed.
    * - V4
      - The characterizer measures setup and hold on the input flip-flop alone with an ideal clock, while each pin's clock passes the macro's clock buffer (clk0 to ``clk_buf0`` 0.232 ns and clk1 to ``clk_buf1`` 0.200 ns at ff). Hold at the pins is then understated by about 0.2 ns, and the worst SRAM input (u_tm1 ``csb0``, +0.132 ns with the arcs at zero) may fail. Its clock-slew index is the data slew.
      - serious

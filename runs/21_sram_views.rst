@@ -115,6 +115,19 @@ rise and prints the fall after the rising edge on its own line. A whole-macro
 run took 1,550 to 1,970 s at tt, 1,820 s at ss and 4,950 s at ff on the busy
 machine.
 
+Held row
+--------
+
+The deck of design review V3 (``sram/held_row.py``) read row 7 through port 1,
+stopped clk1 low with the chip select latched, and wrote both words of row 7
+through port 0. At ss it failed after 38.9 minutes: the row's port-1 word line
+stayed at 1.58 to 1.61 V throughout, and after the writes cells of row 7 sat
+between the rails (q 0.588 V against q_bar 0.698 V on several bits) or kept the
+old value. The control with one more clk1 edge and ``csb1`` high, and the run
+at ff, had not finished. The read port therefore needs the same trailing
+deselect edge as the write port before the tap memories are written into a
+row that was read last, which is an RTL change of the SRAM wrapper.
+
 What was not run
 ----------------
 
