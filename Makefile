@@ -192,6 +192,8 @@ include scripts/spare_reach.mk
 include scripts/sram_pins.mk
 include sram/views.mk
 include sram/check_arcs.mk
+include sram/held_row.mk
+include sram/extracted.mk
 
 # the whole sign-off on the final layout, then the project's own checks; both verdicts
 # are printed, and the target fails if either failed. A release run sets

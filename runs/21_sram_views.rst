@@ -128,6 +128,17 @@ at ff, had not finished. The read port therefore needs the same trailing
 deselect edge as the write port before the tap memories are written into a
 row that was read last, which is an RTL change of the SRAM wrapper.
 
+Extracted netlist
+-----------------
+
+Magic extracted the macro's layout with capacitance alone (``make
+sram-extract``) in about 1 hour 45 minutes on the busy machine: 144,528
+devices and 370,855 capacitors, with the substrate capacitors tied to vssd1 and
+the ports in the kit's order. The device-by-device check of its rewrite had not
+finished, nor had its read arc at tt (``make sram-extracted-read``), so the
+choice of netlist (design review V1) is still open, and the characterization
+runs on the plain netlist until then.
+
 What was not run
 ----------------
 
