@@ -148,3 +148,16 @@ minutes. The models check (``signoff/sram.toml``) has not run, since the views
 do not exist. A trial of its checks on the kit's typical view, with the
 rewritten netlist, passed the Liberty items with the generated Verilog model,
 and its logic deck of 600 ns at tt was still running after two hours.
+
+Addendum: extracted read arc at tt
+----------------------------------
+
+Before the stop, the tt read deck of ``sram/extracted.mk`` (13.02 ns period,
+0.15 ns edges, 17.3 fF on ``dout1``) finished on both netlists. From the
+falling edge of clk1, ``dout1[31]`` rose at 2,615.7 ps on the plain netlist
+and 5,373.7 ps on the extracted one (+105%), and ``dout1[0]`` at 2,630.9 and
+4,753.8 ps. The extracted bit lines carry 130 to 150 fF of wire each, and the
+plain netlist none. At ss the extracted read will not fit the 6.51 ns half
+cycle, so the views must come from the extracted netlist (design review V1).
+The SRAM interface then needs its read data captured a cycle later, which is
+the finding that the release plan provides for.
