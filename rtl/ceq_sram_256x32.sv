@@ -31,9 +31,13 @@ module ceq_sram_256x32 (
     .gated_clk   (write_clk)
   );
 
+  // the read clock also runs one cycle past each read: the macro holds the word line of
+  // the row that it read for as long as its clock stays low, and a write of port 0 into
+  // that row then leaves the cells between the rails at ss, so the extra edge latches its
+  // chip select high again and the word line falls (design review V3)
   ceq_clock_gate u_read_gate (
     .clk         (clk_read),
-    .enable      (read_en),
+    .enable      (read_en | read_done),
     .test_enable (test_enable),
     .gated_clk   (read_clk)
   );

@@ -160,7 +160,9 @@ check-gating:
 	echo "check_gating: PASS, $(words $(BENCH_RUNS)) runs with every gated clock as its enables allow"
 
 # the clock gating checks of the testbench must stop a run whose sram read clock runs
-# free, and one whose write clock stops without deselecting the port
+# free, one whose write clock stops without deselecting the port, and the wrapper of
+# release 1.3, whose read clock stops with the row selected while port 0 writes into it
+# (the run goes on past the first errors so that the held row is reached)
 GATING_SOURCES = tb/models/*.v $(1) $(filter-out rtl/ceq_sram_256x32.sv,$(RTL_FILES)) $(call json_path,bench files) \
   tb/ceq_gating_checks.sv
 
@@ -171,12 +173,13 @@ define gating_case
 	  $(call GATING_SOURCES,tests/cases/gating/bad_$(1).sv) \
 	  > $(CHECKS)/tests/gating_$(1)/build.log 2>&1 || { tail -20 $(CHECKS)/tests/gating_$(1)/build.log; exit 1; }
 	$(call expect_failure,gating_$(1),tests/cases/gating/bad_$(1).expected,\
-	  $(CHECKS)/tests/gating_$(1)/obj/bench +test=commands +period_ns=$(BENCH_PERIOD))
+	  sh -c '$(CHECKS)/tests/gating_$(1)/obj/bench +test=commands +period_ns=$(BENCH_PERIOD) $(2)')
 endef
 
 gating-check-test:
 	$(call gating_case,read)
 	$(call gating_case,write)
+	$(call gating_case,held,+verilator+error+limit+1000000 > $(CHECKS)/tests/gating_held.log; grep -m1 -B2 "holds selected" $(CHECKS)/tests/gating_held.log; ! grep -q "%Error" $(CHECKS)/tests/gating_held.log)
 
 own-check-tests: check-random-start-test gate-run-test gating-check-test check-survivors-test spare-reach-test
 	$(call expect_failure,utilization,tests/cases/utilization/bad.expected,\
