@@ -4,7 +4,7 @@ SRAM_MAGICRC := $(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.magicrc
 
 .PHONY: sram-extract sram-extracted-read
 
-sram-extract: $(SRAM_EXTRACTED)/tt_025C_1v80/netlist.sp
+sram-extract: $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(SRAM_EXTRACTED)/$(corner)/netlist.sp)
 
 sram_ports = awk 'tolower($$1) == ".subckt" && $$2 == "$(SRAM)" { keep = 1; $$1 = $$2 = ""; print; next } \
   keep && /^\+/ { sub(/^\+/, ""); print; next } { keep = 0 }' $(1) | tr -s ' ' '\n' | grep .
@@ -30,7 +30,7 @@ $(SRAM_EXTRACTED)/%/netlist.sp: $(SRAM_EXTRACTED)/raw.spice sram/netlist.py
 	@mkdir -p $(@D)
 	python3 sram/netlist.py --models $(SRAM_MODELS) --corner $(call sram_process,$*) --netlist $< --out $@
 	python3 sram/check_netlist.py --models $(SRAM_MODELS) --corner $(call sram_process,$*) \
-	  --vdd $(call sram_vdd,$*) --temp $(call sram_temp,$*) --rewritten $@ --work $(SRAM_EXTRACTED)/check
+	  --vdd $(call sram_vdd,$*) --temp $(call sram_temp,$*) --rewritten $@ --work $(SRAM_EXTRACTED)/check/$*
 
 # read arc at tt on both netlists
 #
@@ -120,3 +120,23 @@ $(SRAM_READ)/%.log: $(SRAM_READ)/%.sp
 
 $(SRAM_READ)/:
 	mkdir -p $@
+
+# read delay and read-data window on the extracted netlist at each corner (sram/read_window.py):
+# a slow deck whose reads finish before the next edge, and back-to-back reads at 13.02 ns
+SRAM_WINDOW := $(SRAM_WORK)/window
+SRAM_WINDOW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_WINDOW_KINDS := slow back-to-back
+
+.PHONY: sram-read-window
+
+sram-read-window: $(foreach corner,$(SRAM_WINDOW_CORNERS),$(foreach kind,$(SRAM_WINDOW_KINDS),$(SRAM_WINDOW)/$(corner)-$(kind).txt))
+	@cat $^
+
+define sram_window_rule
+$(SRAM_WINDOW)/$(1)-$(2).txt: $(SRAM_EXTRACTED)/$(1)/netlist.sp sram/read_window.py
+	@mkdir -p $$(@D)
+	python3 sram/read_window.py --corner $(1) --kind $(2) --netlist $$< --models $(SRAM_MODELS) \
+	  --work $(SRAM_WINDOW)/$(1)-$(2) > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,$(SRAM_WINDOW_CORNERS),$(foreach kind,$(SRAM_WINDOW_KINDS),$(eval $(call sram_window_rule,$(corner),$(kind)))))

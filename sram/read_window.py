@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""Read delay and read-data window of the SRAM macro at one corner, on one netlist.
+
+Two decks, each in its own folder:
+
+slow         port 0 writes 0x0000ffff to address 0 and 0xffff0000 to address 255. Port 1
+             reads address 0 and, after a long low phase, address 255, so that each read
+             finishes before the next rising edge whatever its delay. It gives the read
+             delay from the falling clock edge and the fall of dout1 with the precharge
+             after the next rising edge.
+back-to-back port 1 reads address 0 and address 255 in consecutive cycles of the block's
+             13.02 ns clock, as the tap memories are read. It gives the window in which
+             the first word stands at dout1 before the next read's precharge takes it.
+
+dout1[0] and dout1[31] carry 0/1 and 1/0 for the two words, so both directions are seen.
+The script prints a table and fails when a deck does not finish, a measurement is missing
+or the slow deck does not read back the written words.
+"""
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+CELL = "sky130_sram_1kbyte_1rw1r_32x256_8"
+PERIOD = 13.02
+HALF = PERIOD / 2
+RAMP = 0.15
+LOAD_FF = 17.3
+WRITE_EDGES = (1.0, 1.0 + PERIOD, 1.0 + 2 * PERIOD)
+SETTLE = 4.0
+BITS = range(31, -1, -1)
+
+
+def corner_of(name):
+    match = re.fullmatch(r"(ss|tt|ff)_(n?\d+)C_(\d)v(\d+)", name)
+    if not match:
+        sys.exit(f"cannot read the corner name {name}, expected for example ss_100C_1v60")
+    process, temperature, volts, hundredths = match.groups()
+    return process, float(temperature.replace("n", "-")), float(f"{volts}.{hundredths}")
+
+
+def pwl(points, vdd):
+    text = " ".join(f"{t:.3f}n {v * vdd:g}" for t, v in points)
+    return f"pwl({text})"
+
+
+def clock(rises, falls_after, vdd):
+    points = [(0.0, 0)]
+    for rise, high in zip(rises, falls_after):
+        points += [(rise, 0), (rise + RAMP, 1), (rise + RAMP + high, 1), (rise + 2 * RAMP + high, 0)]
+    return pwl(points, vdd)
+
+
+def step(at, first, vdd):
+    return pwl([(0.0, first), (at, first), (at + RAMP, 1 - first)], vdd)
+
+
+def deck(corner, netlist, models, kind):
+    process, temperature, vdd = corner_of(corner)
+    high = HALF - RAMP
+    write_rises = list(WRITE_EDGES)
+    if kind == "slow":
+        # reads at the second write edge and after a low phase of 20 ns
+        read_rises = [WRITE_EDGES[1], WRITE_EDGES[1] + HALF + 20.0]
+    else:
+        read_rises = [WRITE_EDGES[1], WRITE_EDGES[2], WRITE_EDGES[2] + PERIOD]
+    read_falls = [rise + HALF for rise in read_rises]
+    stop = read_falls[1] + 20.0 if kind == "slow" else read_rises[2] + SETTLE + 4.0
+    mid = vdd / 2
+    change_write = WRITE_EDGES[1] - 3.0
+    change_read = read_rises[1] - 3.0
+    lines = [
+        f"* {CELL} read window, {kind}, {corner}",
+        f'.lib "{models}" {process}',
+        f'.include "{netlist}"',
+        f".temp {temperature:g}",
+        ".options klu",
+        "",
+        f"vvdd vdd 0 {vdd:g}",
+        # port 0 writes at the first two edges and deselects at the third
+        f"vclk0 clk0 0 {clock(write_rises, [high] * 3, vdd)}",
+        f"vclk1 clk1 0 {clock(read_rises, [high] * len(read_rises), vdd)}",
+        f"vdr dr 0 {step(change_write, 0, vdd)}",
+        f"vdf df 0 {step(change_write, 1, vdd)}",
+        f"va0 a0 0 {step(change_write, 0, vdd)}",
+        f"vcsb0 csb0 0 {step(WRITE_EDGES[2] - 3.0, 0, vdd)}",
+        f"vweb0 web0 0 {step(WRITE_EDGES[2] - 3.0, 0, vdd)}",
+        f"vcsb1 csb1 0 {step(change_write, 1, vdd)}",
+        f"va1 a1 0 {step(change_read, 0, vdd)}",
+        "",
+        "xsram " + " ".join(["dr"] * 16 + ["df"] * 16),
+        "+ " + " ".join(["a0"] * 8 + ["a1"] * 8) + " csb0 csb1 web0 clk0 clk1 vdd vdd vdd vdd",
+        "+ " + " ".join(f"z{bit}" for bit in BITS),
+        "+ " + " ".join(f"q{bit}" for bit in BITS),
+        f"+ vdd 0 {CELL}",
+    ]
+    lines += [f"cq{bit} q{bit} 0 {LOAD_FF:g}f" for bit in BITS]
+    # q0 carries 1 for address 0 and 0 for address 255, q31 the reverse
+    first_fall, second_fall = read_falls[0], read_falls[1]
+    second_rise = read_rises[1]
+    lines += [
+        "",
+        f".meas tran first_q0 trig v(clk1) val={mid:g} fall=1 targ v(q0) val={mid:g} rise=1 td={first_fall - 1:.3f}n",
+        f".meas tran gone_q0 trig v(clk1) val={mid:g} rise=2 targ v(q0) val={mid:g} fall=1 td={second_rise - 1:.3f}n",
+        f".meas tran second_q31 trig v(clk1) val={mid:g} fall=2 targ v(q31) val={mid:g} rise=1 td={second_rise - 1:.3f}n",
+        f".meas tran peak_q0 max v(q0) from={first_fall:.3f}n to={second_rise + SETTLE:.3f}n",
+        f".meas tran peak_q31 max v(q31) from={second_fall:.3f}n to={stop:.3f}n",
+    ]
+    if kind == "slow":
+        lines += [
+            f".meas tran held_q0 find v(q0) at={second_rise - 0.1:.3f}n",
+            f".meas tran held_q31 find v(q31) at={second_rise - 0.1:.3f}n",
+            f".meas tran end_q0 find v(q0) at={stop - 0.1:.3f}n",
+            f".meas tran end_q31 find v(q31) at={stop - 0.1:.3f}n",
+        ]
+    lines += [
+        ".save v(clk1) v(q31) v(q0)",
+        f".tran 10p {stop:.3f}n 0 100p",
+        ".end",
+        "",
+    ]
+    return "\n".join(lines), vdd
+
+
+def run(folder, text, threads):
+    folder = os.path.abspath(folder)
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, "deck.sp")
+    with open(path, "w") as handle:
+        handle.write(text)
+    with open(os.path.join(folder, ".spiceinit"), "w") as handle:
+        handle.write("set ng_nomodcheck\n")
+        handle.write(f"set num_threads={threads}\n")
+    log = os.path.join(folder, "deck.log")
+    started = time.time()
+    result = subprocess.run(["ngspice", "-b", "-o", log, "deck.sp"], cwd=folder,
+                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    minutes = (time.time() - started) / 60
+    values = {}
+    if not os.path.exists(log):
+        return result.returncode or 1, minutes, values
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            match = re.match(r"^(\w+)\s*=\s*([-+0-9.eE]+)", line)
+            if match:
+                values[match.group(1)] = float(match.group(2))
+    return result.returncode, minutes, values
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--models", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--kind", choices=("slow", "back-to-back"), required=True)
+    parser.add_argument("--threads", type=int, default=1)
+    args = parser.parse_args()
+
+    text, vdd = deck(args.corner, os.path.abspath(args.netlist), args.models, args.kind)
+    code, minutes, values = run(args.work, text, args.threads)
+    failed = []
+    if code != 0:
+        failed.append(f"the simulator ended with status {code}")
+    wanted = ["first_q0", "gone_q0", "second_q31", "peak_q0", "peak_q31"]
+    if args.kind == "slow":
+        wanted += ["held_q0", "held_q31", "end_q0", "end_q31"]
+    for name in wanted:
+        if name not in values:
+            failed.append(f"{name} is missing from {args.work}/deck.log")
+    print(f"read window {args.corner} {args.kind}: {args.netlist}, {minutes:.1f} min, {args.threads} thread(s)")
+    for name in wanted:
+        if name in values:
+            value = values[name]
+            shown = f"{value * 1e9:8.3f} ns" if not name.startswith(("peak", "held", "end")) else f"{value:8.3f} V"
+            print(f"  {name:<12} {shown}")
+    if args.kind == "slow" and not failed:
+        low, high = 0.1 * vdd, 0.9 * vdd
+        if not (values["held_q0"] > high and values["held_q31"] < low
+                and values["end_q0"] < low and values["end_q31"] > high):
+            failed.append("the slow deck did not read back the written words")
+    if "first_q0" in values and "gone_q0" in values:
+        # window of the first word, counted from the rising edge of the next read
+        opens = values["first_q0"] * 1e9 + HALF - PERIOD
+        closes = values["gone_q0"] * 1e9
+        print(f"  window       dout1 valid from {opens:+.3f} to {closes:+.3f} ns about the next rising edge")
+    for line in failed:
+        print(f"  {line}")
+    print(f"read window {args.corner} {args.kind}: {'FAIL' if failed else 'done'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
