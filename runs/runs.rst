@@ -198,8 +198,19 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 372,831 um2
      - 20_release.rst
+   * - 23
+     - c159491
+     - the RTL with the read port's deselect edge through the whole flow to GDS and ``make signoff``, on the kit's SRAM view
+     - +0.892 ns
+     - 0
+     - +0.120 ns
+     - 0
+     - 0
+     - 363,626 um2
+     - 23_deselect_edge.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
-(03_mutants.rst). signoff.csv holds the figures that the sign-off command
+(03_mutants.rst). Runs 21 and 22 are SRAM simulations on the macro's
+netlist (21_sram_views.rst, 22_sram_read_window.rst). signoff.csv holds the figures that the sign-off command
 recorded.

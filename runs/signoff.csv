@@ -2,20 +2,20 @@ name,figure,value
 ceq,bench_cycles_per_chip,20
 ceq,bench_latency_cycles,47
 ceq,bench_mode_latency_delta_cycles,0
-ceq,cell_area_um2,372831
+ceq,cell_area_um2,363626
 ceq,core_area_um2,3.60541e+06
 ceq,die_area_um2,3.6932e+06
 ceq,excepted_endpoints,2185
 ceq,exceptions,14
-ceq,hold_slack_ns,0.128794
+ceq,hold_slack_ns,0.119929
 ceq,max_delays_ns,56.04
 ceq,period_ns,13.02
-ceq,power_mw,61.4742
-ceq,setup_slack_ns,0.771013
-ceq,stdcell_power_mw,21.7907
-ceq,synth_cells,26133
-ceq,timed_endpoints,34781
-ceq,wire_length_um,1.61069e+06
+ceq,power_mw,62.3269
+ceq,setup_slack_ns,0.891584
+ceq,stdcell_power_mw,21.1545
+ceq,synth_cells,26156
+ceq,timed_endpoints,34766
+ceq,wire_length_um,1.59676e+06
 ceq-eco,bench_cycles_per_chip,20
 ceq-eco,bench_latency_cycles,47
 ceq-eco,bench_mode_latency_delta_cycles,0
