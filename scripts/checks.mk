@@ -159,6 +159,11 @@ check-gating:
 	if [ -n "$$failed" ]; then echo "check_gating: FAIL,$$failed"; exit 1; fi; \
 	echo "check_gating: PASS, $(words $(BENCH_RUNS)) runs with every gated clock as its enables allow"
 
+# port access of every sram over the eleven runs, a report for the read interface
+.PHONY: sram-access
+sram-access:
+	python3 scripts/sram_access.py --out $(CHECKS)/access
+
 # the clock gating checks of the testbench must stop a run whose sram read clock runs
 # free, one whose write clock stops without deselecting the port, and the wrapper of
 # release 1.3, whose read clock stops with the row selected while port 0 writes into it
