@@ -392,13 +392,16 @@ restart, and each half of the profile carries a valid bit that is set when the
 tenth block of its slot has been added.
 
 Each port has its own clock gate in the wrapper, with ``scan_en`` as its test
-enable. The read clock runs only in the cycles of a read (``read_en``), and the
-register at ``dout1`` loads only in the cycle after a read, since ``dout1``
-holds its word while the read clock is stopped. The write clock runs in the
-cycles of a write and in the one cycle after each write. The macro latches its
-chip select at every clock edge, and without that last edge it would keep the
-select of the last write. A read of that address would then be taken for a
-collision with the write and give an unknown word.
+enable. Both port clocks run in the cycles of an access and in the one cycle
+after each access. The macro latches its chip select at every clock edge, and
+that last edge latches it high again. Without it the write port would keep the
+select of the last write, and a read of that address would be taken for a
+collision and give an unknown word. The read port would keep the word line of
+the last row read, and a write into that row would have to overcome the
+floating port-1 bit lines (design review V3). The register at ``dout1`` loads
+at the rising edge after a read. That same edge starts the next read or
+deselects the port, and the word falls shortly after it, so no later edge can
+take it.
 
 Clocks, resets and scan
 -----------------------

@@ -132,11 +132,30 @@ SRAM_WINDOW_KINDS := slow back-to-back
 sram-read-window: $(foreach corner,$(SRAM_WINDOW_CORNERS),$(foreach kind,$(SRAM_WINDOW_KINDS),$(SRAM_WINDOW)/$(corner)-$(kind).txt))
 	@cat $^
 
+# $(1) corner, $(2) kind, $(3) start, $(4) name of the result
 define sram_window_rule
-$(SRAM_WINDOW)/$(1)-$(2).txt: $(SRAM_EXTRACTED)/$(1)/netlist.sp sram/read_window.py
+$(SRAM_WINDOW)/$(4).txt: $(SRAM_EXTRACTED)/$(1)/netlist.sp sram/read_window.py
 	@mkdir -p $$(@D)
-	python3 sram/read_window.py --corner $(1) --kind $(2) --netlist $$< --models $(SRAM_MODELS) \
-	  --work $(SRAM_WINDOW)/$(1)-$(2) > $$@.new || { cat $$@.new; exit 1; }
+	python3 sram/read_window.py --corner $(1) --kind $(2) --start $(3) --netlist $$< --models $(SRAM_MODELS) \
+	  --work $(SRAM_WINDOW)/$(4) > $$@.new || { cat $$@.new; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach corner,$(SRAM_WINDOW_CORNERS),$(foreach kind,$(SRAM_WINDOW_KINDS),$(eval $(call sram_window_rule,$(corner),$(kind)))))
+$(foreach corner,$(SRAM_WINDOW_CORNERS),$(foreach kind,$(SRAM_WINDOW_KINDS),\
+  $(eval $(call sram_window_rule,$(corner),$(kind),op,$(corner)-$(kind)))))
+
+# shorter decks (sram/read_window.py): the slowest bit of word 255 in one read with a
+# long low phase and one deselect edge, and the back-to-back reads. Each runs from the
+# operating point and from a supply ramp without one, since the operating point of the
+# extracted netlist is slow to find, and the two starts are compared at tt.
+SRAM_SHORT := $(foreach corner,$(SRAM_WINDOW_CORNERS),$(foreach start,op ramp,$(corner)-single-$(start))) \
+  $(foreach corner,$(SRAM_WINDOW_CORNERS),$(corner)-back-to-back-ramp)
+
+.PHONY: sram-read-short
+
+sram-read-short: $(foreach name,$(SRAM_SHORT),$(SRAM_WINDOW)/$(name).txt)
+	@cat $^
+
+$(foreach corner,$(SRAM_WINDOW_CORNERS),$(foreach start,op ramp,\
+  $(eval $(call sram_window_rule,$(corner),single,$(start),$(corner)-single-$(start)))))
+$(foreach corner,$(SRAM_WINDOW_CORNERS),\
+  $(eval $(call sram_window_rule,$(corner),back-to-back,ramp,$(corner)-back-to-back-ramp)))

@@ -31,6 +31,12 @@ LOAD_FF = 17.3
 WRITE_EDGES = (1.0, 1.0 + PERIOD, 1.0 + 2 * PERIOD)
 SETTLE = 4.0
 BITS = range(31, -1, -1)
+# the single deck: low phase of its read, time kept after the deselect edge, and
+# the supply ramp of a start without an operating point
+SINGLE_LOW = 14.0
+SINGLE_AFTER = 8.0
+SUPPLY_RAMP = 1.0
+START_SHIFT = 3.0
 
 
 def corner_of(name):
@@ -57,38 +63,48 @@ def step(at, first, vdd):
     return pwl([(0.0, first), (at, first), (at + RAMP, 1 - first)], vdd)
 
 
-def deck(corner, netlist, models, kind):
+def deck(corner, netlist, models, kind, start="op"):
     process, temperature, vdd = corner_of(corner)
     high = HALF - RAMP
-    write_rises = list(WRITE_EDGES)
+    shift = 0.0 if start == "op" else START_SHIFT
+    write_rises = [edge + shift for edge in WRITE_EDGES]
     if kind == "slow":
         # reads at the second write edge and after a low phase of 20 ns
-        read_rises = [WRITE_EDGES[1], WRITE_EDGES[1] + HALF + 20.0]
+        read_rises = [write_rises[1], write_rises[1] + HALF + 20.0]
     else:
-        read_rises = [WRITE_EDGES[1], WRITE_EDGES[2], WRITE_EDGES[2] + PERIOD]
+        read_rises = [write_rises[1], write_rises[2], write_rises[2] + PERIOD]
     read_falls = [rise + HALF for rise in read_rises]
     stop = read_falls[1] + 20.0 if kind == "slow" else read_rises[2] + SETTLE + 4.0
     mid = vdd / 2
-    change_write = WRITE_EDGES[1] - 3.0
+    change_write = write_rises[1] - 3.0
     change_read = read_rises[1] - 3.0
+
+    def level(at, first):
+        # with a ramped supply, an input at 1 ramps with it
+        points = [(0.0, first), (at, first), (at + RAMP, 1 - first)]
+        if start == "ramp" and first == 1:
+            points = [(0.0, 0), (SUPPLY_RAMP, 1)] + points[1:]
+        return pwl(points, vdd)
+
+    supply = f"pwl(0 0 {SUPPLY_RAMP:g}n {vdd:g})" if start == "ramp" else f"{vdd:g}"
     lines = [
-        f"* {CELL} read window, {kind}, {corner}",
+        f"* {CELL} read window, {kind}, {corner}" + ("" if start == "op" else f", start {start}"),
         f'.lib "{models}" {process}',
         f'.include "{netlist}"',
         f".temp {temperature:g}",
         ".options klu",
         "",
-        f"vvdd vdd 0 {vdd:g}",
+        f"vvdd vdd 0 {supply}",
         # port 0 writes at the first two edges and deselects at the third
         f"vclk0 clk0 0 {clock(write_rises, [high] * 3, vdd)}",
         f"vclk1 clk1 0 {clock(read_rises, [high] * len(read_rises), vdd)}",
-        f"vdr dr 0 {step(change_write, 0, vdd)}",
-        f"vdf df 0 {step(change_write, 1, vdd)}",
-        f"va0 a0 0 {step(change_write, 0, vdd)}",
-        f"vcsb0 csb0 0 {step(WRITE_EDGES[2] - 3.0, 0, vdd)}",
-        f"vweb0 web0 0 {step(WRITE_EDGES[2] - 3.0, 0, vdd)}",
-        f"vcsb1 csb1 0 {step(change_write, 1, vdd)}",
-        f"va1 a1 0 {step(change_read, 0, vdd)}",
+        f"vdr dr 0 {level(change_write, 0)}",
+        f"vdf df 0 {level(change_write, 1)}",
+        f"va0 a0 0 {level(change_write, 0)}",
+        f"vcsb0 csb0 0 {level(write_rises[2] - 3.0, 0)}",
+        f"vweb0 web0 0 {level(write_rises[2] - 3.0, 0)}",
+        f"vcsb1 csb1 0 {level(change_write, 1)}",
+        f"va1 a1 0 {level(change_read, 0)}",
         "",
         "xsram " + " ".join(["dr"] * 16 + ["df"] * 16),
         "+ " + " ".join(["a0"] * 8 + ["a1"] * 8) + " csb0 csb1 web0 clk0 clk1 vdd vdd vdd vdd",
@@ -117,7 +133,66 @@ def deck(corner, netlist, models, kind):
         ]
     lines += [
         ".save v(clk1) v(q31) v(q0)",
-        f".tran 10p {stop:.3f}n 0 100p",
+        f".tran 10p {stop:.3f}n 0 100p{' uic' if start == 'ramp' else ''}",
+        ".end",
+        "",
+    ]
+    return "\n".join(lines), vdd
+
+
+def deck_single(corner, netlist, models, start):
+    """One write of all ones to word 255 (row 127, column 63, the far corner of the
+    array), one read of it with a long low phase, then one deselect edge."""
+    process, temperature, vdd = corner_of(corner)
+    high = HALF - RAMP
+    base = 1.0 if start == "op" else 1.0 + START_SHIFT
+    write_rises = [base, base + PERIOD]
+    read_rises = [base + PERIOD, base + PERIOD + HALF + SINGLE_LOW]
+    read_falls = [rise + HALF for rise in read_rises]
+    stop = read_rises[1] + SINGLE_AFTER
+    mid = vdd / 2
+
+    def level(points):
+        # with a ramped supply, an input at 1 ramps with it
+        if start == "ramp" and points[0][1] == 1:
+            points = [(0.0, 0), (SUPPLY_RAMP, 1)] + points[1:]
+        return pwl(points, vdd)
+
+    supply = f"pwl(0 0 {SUPPLY_RAMP:g}n {vdd:g})" if start == "ramp" else f"{vdd:g}"
+    lines = [
+        f"* {CELL} read window, single, {corner}, start {start}",
+        f'.lib "{models}" {process}',
+        f'.include "{netlist}"',
+        f".temp {temperature:g}",
+        ".options klu",
+        "",
+        f"vvdd vdd 0 {supply}",
+        f"vclk0 clk0 0 {clock(write_rises, [high] * 2, vdd)}",
+        f"vclk1 clk1 0 {clock(read_rises, [high] * 2, vdd)}",
+        # port 0 writes at the first edge and is deselected at the second
+        f"vcsb0 csb0 0 {level([(0.0, 0), (write_rises[1] - 3.0, 0), (write_rises[1] - 3.0 + RAMP, 1)])}",
+        f"vweb0 web0 0 {level([(0.0, 0), (write_rises[1] - 3.0, 0), (write_rises[1] - 3.0 + RAMP, 1)])}",
+        # port 1 reads at its first edge and is deselected at the second
+        f"vcsb1 csb1 0 {level([(0.0, 0), (read_rises[0] + 3.0, 0), (read_rises[0] + 3.0 + RAMP, 1)])}",
+        "",
+        "xsram " + " ".join(["vdd"] * 32),
+        "+ " + " ".join(["vdd"] * 16) + " csb0 csb1 web0 clk0 clk1 vdd vdd vdd vdd",
+        "+ " + " ".join(f"z{bit}" for bit in BITS),
+        "+ " + " ".join(f"q{bit}" for bit in BITS),
+        f"+ vdd 0 {CELL}",
+    ]
+    lines += [f"cq{bit} q{bit} 0 {LOAD_FF:g}f" for bit in BITS]
+    lines.append("")
+    for bit in BITS:
+        lines += [
+            f".meas tran read_q{bit} trig v(clk1) val={mid:g} fall=1 targ v(q{bit}) val={mid:g} rise=1 td={read_falls[0] - 1:.3f}n",
+            f".meas tran gone_q{bit} trig v(clk1) val={mid:g} rise=2 targ v(q{bit}) val={mid:g} fall=1 td={read_rises[1] - 1:.3f}n",
+            f".meas tran held_q{bit} find v(q{bit}) at={read_rises[1] - 0.1:.3f}n",
+            f".meas tran end_q{bit} find v(q{bit}) at={stop - 0.1:.3f}n",
+        ]
+    lines += [
+        ".save v(clk1) " + " ".join(f"v(q{bit})" for bit in BITS),
+        f".tran 10p {stop:.3f}n 0 100p{' uic' if start == 'ramp' else ''}",
         ".end",
         "",
     ]
@@ -155,11 +230,15 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--kind", choices=("slow", "back-to-back"), required=True)
+    parser.add_argument("--kind", choices=("slow", "back-to-back", "single"), required=True)
+    parser.add_argument("--start", choices=("op", "ramp"), default="op",
+                        help="from the operating point, or from a supply ramp without one")
     parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
+    if args.kind == "single":
+        return main_single(args)
 
-    text, vdd = deck(args.corner, os.path.abspath(args.netlist), args.models, args.kind)
+    text, vdd = deck(args.corner, os.path.abspath(args.netlist), args.models, args.kind, args.start)
     code, minutes, values = run(args.work, text, args.threads)
     failed = []
     if code != 0:
@@ -189,6 +268,47 @@ def main():
     for line in failed:
         print(f"  {line}")
     print(f"read window {args.corner} {args.kind}: {'FAIL' if failed else 'done'}")
+    return 1 if failed else 0
+
+
+def main_single(args):
+    text, vdd = deck_single(args.corner, os.path.abspath(args.netlist), args.models, args.start)
+    code, minutes, values = run(args.work, text, args.threads)
+    failed = []
+    if code != 0:
+        failed.append(f"the simulator ended with status {code}")
+    for prefix in ("read", "gone", "held", "end"):
+        for bit in BITS:
+            if f"{prefix}_q{bit}" not in values:
+                failed.append(f"{prefix}_q{bit} is missing from {args.work}/deck.log")
+    print(f"read window {args.corner} single, start {args.start}: {args.netlist}, "
+          f"{minutes:.1f} min, {args.threads} thread(s)")
+    low, high = 0.1 * vdd, 0.9 * vdd
+    print(f"  {'bit':>4} {'read':>10} {'gone':>10} {'held':>8} {'end':>8}")
+    for bit in BITS:
+        cells = []
+        for prefix in ("read", "gone"):
+            value = values.get(f"{prefix}_q{bit}")
+            cells.append(f"{value * 1e9:7.3f} ns" if value is not None else "   missing")
+        for prefix in ("held", "end"):
+            value = values.get(f"{prefix}_q{bit}")
+            cells.append(f"{value:6.3f} V" if value is not None else " missing")
+        print(f"  {bit:>4} " + " ".join(cells))
+        held, end = values.get(f"held_q{bit}"), values.get(f"end_q{bit}")
+        if held is not None and held < high:
+            failed.append(f"dout1[{bit}] did not hold the written 1 until the deselect edge")
+        if end is not None and end > low:
+            failed.append(f"dout1[{bit}] did not fall after the deselect edge")
+    reads = [values[f"read_q{bit}"] for bit in BITS if f"read_q{bit}" in values]
+    gones = [values[f"gone_q{bit}"] for bit in BITS if f"gone_q{bit}" in values]
+    if reads and gones:
+        worst = max(BITS, key=lambda bit: values.get(f"read_q{bit}", 0))
+        print(f"  slowest bit  dout1[{worst}], {max(reads) * 1e9:.3f} ns from the falling edge, "
+              f"{max(reads) * 1e9 - HALF:+.3f} ns about a rising edge 6.51 ns after it")
+        print(f"  gone         {min(gones) * 1e9:.3f} to {max(gones) * 1e9:.3f} ns after the deselect edge")
+    for line in failed:
+        print(f"  {line}")
+    print(f"read window {args.corner} single, start {args.start}: {'FAIL' if failed else 'done'}")
     return 1 if failed else 0
 
 
