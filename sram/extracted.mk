@@ -159,3 +159,21 @@ $(foreach corner,$(SRAM_WINDOW_CORNERS),$(foreach start,op ramp,\
   $(eval $(call sram_window_rule,$(corner),single,$(start),$(corner)-single-$(start)))))
 $(foreach corner,$(SRAM_WINDOW_CORNERS),\
   $(eval $(call sram_window_rule,$(corner),back-to-back,ramp,$(corner)-back-to-back-ramp)))
+
+# the macro's cycle at ss: back-to-back reads at longer periods, and at 13.02 ns with a
+# short high phase on both clocks, from a supply ramp
+# $(1) period, $(2) high phase, $(3) name of the result
+define sram_cycle_rule
+$(SRAM_WINDOW)/$(3).txt: $(SRAM_EXTRACTED)/ss_100C_1v60/netlist.sp sram/read_window.py
+	@mkdir -p $$(@D)
+	python3 sram/read_window.py --corner ss_100C_1v60 --kind back-to-back --start ramp --period $(1) --high $(2) \
+	  --netlist $$< --models $(SRAM_MODELS) --work $(SRAM_WINDOW)/$(3) > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+SRAM_CYCLES := 13.02:3.5 16:8 20:10
+sram_cycle_name = ss_100C_1v60-back-to-back-ramp-$(if $(filter 13.02:3.5,$(1)),13.02-3.5,$(word 1,$(subst :, ,$(1))))
+$(foreach cycle,$(SRAM_CYCLES),$(eval $(call sram_cycle_rule,$(word 1,$(subst :, ,$(cycle))),$(word 2,$(subst :, ,$(cycle))),$(call sram_cycle_name,$(cycle)))))
+
+.PHONY: sram-read-cycle
+sram-read-cycle: $(foreach cycle,$(SRAM_CYCLES),$(SRAM_WINDOW)/$(call sram_cycle_name,$(cycle)).txt)
+	@cat $^

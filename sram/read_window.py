@@ -63,17 +63,17 @@ def step(at, first, vdd):
     return pwl([(0.0, first), (at, first), (at + RAMP, 1 - first)], vdd)
 
 
-def deck(corner, netlist, models, kind, start="op"):
+def deck(corner, netlist, models, kind, start="op", period=PERIOD, phase=HALF):
     process, temperature, vdd = corner_of(corner)
-    high = HALF - RAMP
+    high = phase - RAMP
     shift = 0.0 if start == "op" else START_SHIFT
-    write_rises = [edge + shift for edge in WRITE_EDGES]
+    write_rises = [WRITE_EDGES[0] + shift + count * period for count in range(3)]
     if kind == "slow":
         # reads at the second write edge and after a low phase of 20 ns
-        read_rises = [write_rises[1], write_rises[1] + HALF + 20.0]
+        read_rises = [write_rises[1], write_rises[1] + phase + 20.0]
     else:
-        read_rises = [write_rises[1], write_rises[2], write_rises[2] + PERIOD]
-    read_falls = [rise + HALF for rise in read_rises]
+        read_rises = [write_rises[1], write_rises[2], write_rises[2] + period]
+    read_falls = [rise + phase for rise in read_rises]
     stop = read_falls[1] + 20.0 if kind == "slow" else read_rises[2] + SETTLE + 4.0
     mid = vdd / 2
     change_write = write_rises[1] - 3.0
@@ -88,7 +88,8 @@ def deck(corner, netlist, models, kind, start="op"):
 
     supply = f"pwl(0 0 {SUPPLY_RAMP:g}n {vdd:g})" if start == "ramp" else f"{vdd:g}"
     lines = [
-        f"* {CELL} read window, {kind}, {corner}" + ("" if start == "op" else f", start {start}"),
+        f"* {CELL} read window, {kind}, {corner}" + ("" if start == "op" else f", start {start}")
+        + ("" if (period, phase) == (PERIOD, HALF) else f", period {period:g} ns, high {phase:g} ns"),
         f'.lib "{models}" {process}',
         f'.include "{netlist}"',
         f".temp {temperature:g}",
@@ -233,12 +234,16 @@ def main():
     parser.add_argument("--kind", choices=("slow", "back-to-back", "single"), required=True)
     parser.add_argument("--start", choices=("op", "ramp"), default="op",
                         help="from the operating point, or from a supply ramp without one")
+    parser.add_argument("--period", type=float, default=PERIOD, help="clock period of the slow and back-to-back decks, ns")
+    parser.add_argument("--high", type=float, help="high phase of the read clock, ns (default half the period)")
     parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
     if args.kind == "single":
         return main_single(args)
 
-    text, vdd = deck(args.corner, os.path.abspath(args.netlist), args.models, args.kind, args.start)
+    phase = args.high if args.high is not None else args.period / 2
+    text, vdd = deck(args.corner, os.path.abspath(args.netlist), args.models, args.kind, args.start,
+                     args.period, phase)
     code, minutes, values = run(args.work, text, args.threads)
     failed = []
     if code != 0:
@@ -262,7 +267,7 @@ def main():
             failed.append("the slow deck did not read back the written words")
     if "first_q0" in values and "gone_q0" in values:
         # window of the first word, counted from the rising edge of the next read
-        opens = values["first_q0"] * 1e9 + HALF - PERIOD
+        opens = values["first_q0"] * 1e9 + phase - args.period
         closes = values["gone_q0"] * 1e9
         print(f"  window       dout1 valid from {opens:+.3f} to {closes:+.3f} ns about the next rising edge")
     for line in failed:
