@@ -1102,3 +1102,68 @@ every input 6.89 fF and sets the minimum pulse width to half the minimum period
 ``read_data[30]``, which allows about 4.18 ns of raw arc after the falling edge
 at ss (integration notes, section "SRAM timing"), and the own arc check
 (``make sram-arcs``) judges every bit of ``dout1`` against it (V2).
+
+Read data at ss and the capture edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The word of a read stands at ``dout1`` from the read delay after the falling
+edge of clk1 until shortly after the port's next read edge. A deselect edge
+leaves it in place. On the extracted netlist (run 24, and run 22 for ff) that
+window, counted about the rising edge that follows the read by 13.02 ns, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - word arrives
+     - word falls after the next read edge
+   * - ss_100C_1v60
+     - +0.85 to +1.08 ns
+     - +4.91 ns
+   * - tt_025C_1v80
+     - -1.79 to -1.17 ns
+     - +2.79 to +3.60 ns
+   * - ff_n40C_1v95
+     - -2.88 to -2.55 ns
+     - +2.28 ns
+
+The wrapper captures the word at that rising edge. At ss the word comes after
+it, so the present interface cannot work with the real macro, and run 23's
+layout, which allows 4.324 ns after the falling edge, misses by 3.27 ns.
+The window itself is wide at every corner. A capture edge moved 3.3 ns later
+against the read clock than in run 23's layout meets setup at ss, and the same
+delay built from cells is about 1.1 ns at ff, inside the 2.28 ns that the word
+stands there.
+
+The tap memories read 16 words in consecutive cycles in every chip step, up to
+16 in 18 cycles, and the chip buffers up to three in a row and 13 in 18 cycles
+(``make sram-access``). Reading at half rate, so that a deselect edge holds
+each word for a capture one cycle later, would take 32 cycles a step against
+the 19 to 21 cycles of a chip, so the read rate stays at one word a cycle.
+
+The clock schedule cannot give the 3.3 ns. An offset is at most 1.5 ns and
+must land within 0.25 ns of one scheduled value at both ss and ff, which
+limits an offset built from cells to about 0.7 ns (section "Clock tree and
+scheduled offsets"). An early clk1 of 0.7 ns and a late capture register of
+0.7 ns give 1.4 ns. The interface must therefore change in one of these ways,
+each of which needs a decision beyond this plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what it takes
+     - what it costs
+   * - read clocks on an early branch
+     - each macro's clk1 taken from the clock root ahead of the tree, about 2.5 ns early at ss and 1 ns at ff, and the capture registers about 0.8 ns late
+     - an offset beyond 1.5 ns that is not the same at ss and ff, so the offset targets of the specification change for the seven read clocks. The read address and ``csb1`` paths lose the same 2.5 ns of setup
+   * - short high phase on clk1
+     - a pulse of about 3.5 ns at ss shaped from the gated clock, so that the read phase is 9.5 ns
+     - a clock built from a delay chain, timed by its own generated clock at each corner, and a high phase that must still precharge the bit lines at ff
+   * - taps in registers
+     - the active tap set of 16 pairs in 1,024 flip-flops, with the tap memories written in the background, and the chip-buffer and profile reads spread so that a deselect edge holds each word
+     - an estimated 35,000 um2 and 1 mW more, a new filter datapath, and chip-buffer reads that the searcher's schedule does not allow today
+
+Run 24 also tries the macro at ss with a 3.5 ns high phase at 13.02 ns and
+with longer periods (``make sram-read-cycle``). None of these changes is made
+yet.
