@@ -399,7 +399,7 @@ figures of V3, V4 and V8.
      - The kit's plain SPICE has no wiring and gives every device zero diffusion area and perimeter, so bit lines, the replica bit line, word lines and ``dout`` carry gate capacitance only. Read delay, minimum period and clock insertion then come out short, and the position of the probed bit makes no difference.
      - serious
      - The read arc is measured at tt on the plain netlist and on the layout extracted with capacitance. The views are taken from the extracted netlist where a characterization on it fits the run plan. Otherwise each arc of the plain views is scaled by the extracted-to-plain ratio measured at ss and ff, and never by less than 1, and the views say which figures are scaled.
-     - ``make sram-extract sram-extracted-read``, and ``make sram-read-window`` on the extracted netlist at each corner (run 22): the read from the falling edge is 4.72 to 5.37 ns at tt and 3.63 to 3.96 ns at ff, and the word is gone 3.60 ns (tt) and 2.28 ns (ff) after the next rising edge. At ss (run 24, from a supply ramp) the read takes 7.36 to 7.59 ns and the word is gone 4.91 ns after the next read edge. The views themselves are not characterized on the extracted netlist yet. Open.
+     - ``make sram-extract sram-extracted-read``, and ``make sram-read-window`` on the extracted netlist at each corner (run 22): the read from the falling edge is 4.72 to 5.37 ns at tt and 3.63 to 3.96 ns at ff, and the word is gone 3.60 ns (tt) and 2.28 ns (ff) after the next rising edge. At ss (run 24, from a supply ramp) the read takes 7.36 to 8.49 ns and the word is gone 4.63 to 6.63 ns after the next read edge. The views themselves are not characterized on the extracted netlist yet. Open.
    * - V2
      - The characterizer reads bit 31 of word 255. On port 1, whose decoder and sense amplifiers sit at the east and north edges, that cell is the nearest, not the farthest. The binding read in the block is u_tm1 ``dout1[30]`` into ``read_data[30]``, which allows about 4.18 ns of raw arc after the falling edge, not 6.51 ns.
      - serious
@@ -426,10 +426,10 @@ figures of V3, V4 and V8.
      - A piece is kept only from a run that finished (its analysis statistics present, exit status 0 or 1), and it holds the measurements alone. The driver kills its simulations on a stop signal. The plan says that a stop loses the decks in flight, up to four for each corner.
      - Own reading of ``sram/characterize.py``. A stop in mid-run has not been tried.
    * - V14
-     - At ss the extracted macro gives its word 7.36 to 7.59 ns after the falling edge of clk1, 0.85 to 1.08 ns after the rising edge at which the wrapper captures it. Run 23's layout allows 4.324 ns, so every read path of the block misses by about 3.3 ns. The tap memories read in consecutive cycles, so no later edge of the same clock sees the word, and the offsets that the specification allows (1.5 ns, within 0.25 ns at ss and ff) give about 1.4 ns.
+     - At ss the extracted macro gives its word 7.36 to 8.49 ns after the falling edge of clk1, up to 1.98 ns after the rising edge at which the wrapper captures it. Run 23's layout allows 4.324 ns, so every read path of the block misses by at least 4.17 ns. The tap memories read in consecutive cycles, so no later edge of the same clock sees the word, and the offsets that the specification allows (1.5 ns, within 0.25 ns at ss and ff) give about 1.4 ns.
      - serious
-     - The SRAM read interface changes at its cause (plan, section "Read data at ss and the capture edge"): the read clocks on an early branch with offset targets changed for them, a shorter high phase on clk1, or the active taps in registers. Each needs a decision on the specification's targets or memory plan, and none is made yet.
-     - ``make sram-read-short`` (run 24): back-to-back reads at 13.02 ns work at ss, with the word at ``dout1`` from +1.08 to +4.91 ns about the next rising edge. ``make sram-access`` for the read rates. Open.
+     - The SRAM read interface changes at its cause (plan, section "Read data at ss and the capture edge"): the read clocks on an early branch with the offset targets changed for them, or the active taps in registers with the other reads alternating between the ports. A shorter high phase on clk1 gains about 1.5 ns and does not suffice alone. Each needs a decision on the specification's targets or memory plan, and none is made yet.
+     - ``make sram-read-short`` and ``make sram-read-cycle`` (run 24): back-to-back reads at 13.02 ns at ss reach 1.54 to 1.56 V of the 1.60 V rail, with the word at ``dout1`` from +1.08 to +4.91 ns about the next rising edge; the same bit reads in 8.47 and 8.49 ns at 16 and 20 ns periods. ``make sram-access`` for the read rates. The worst data pattern, the start state of the unwritten cells, the window at ff from the ramp start and a deselect edge during a read are not simulated. Open.
 
 Smaller findings were taken into the plan or listed. The load index of
 ``dout`` runs from 2 to 30 fF, so the view's capacitance limit at its last

@@ -400,8 +400,8 @@ collision and give an unknown word. The read port would keep the word line of
 the last row read, and a write into that row would have to overcome the
 floating port-1 bit lines (design review V3). The register at ``dout1`` loads
 at the rising edge after a read. That same edge starts the next read or
-deselects the port, and the word falls shortly after it, so no later edge can
-take it.
+deselects the port. After a read edge the word falls shortly after it, so no
+later edge can take it when reads follow each other.
 
 Clocks, resets and scan
 -----------------------
@@ -1107,46 +1107,63 @@ Read data at ss and the capture edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The word of a read stands at ``dout1`` from the read delay after the falling
-edge of clk1 until shortly after the port's next read edge. A deselect edge
-leaves it in place. On the extracted netlist (run 24, and run 22 for ff) that
-window, counted about the rising edge that follows the read by 13.02 ns, is:
+edge of clk1 until shortly after the port's next read edge. On the extracted
+netlist (run 24, and run 22 for ff) the window, counted about the rising edge
+that follows the read by 13.02 ns, is:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
+     - read from the falling edge
      - word arrives
      - word falls after the next read edge
    * - ss_100C_1v60
-     - +0.85 to +1.08 ns
-     - +4.91 ns
+     - 7.36 to 8.49 ns
+     - +0.85 to +1.98 ns
+     - +4.63 to +6.63 ns
    * - tt_025C_1v80
-     - -1.79 to -1.17 ns
+     - 4.72 to 5.37 ns
+     - -1.79 to -1.14 ns
      - +2.79 to +3.60 ns
    * - ff_n40C_1v95
+     - 3.63 to 3.96 ns
      - -2.88 to -2.55 ns
      - +2.28 ns
 
-The wrapper captures the word at that rising edge. At ss the word comes after
-it, so the present interface cannot work with the real macro, and run 23's
-layout, which allows 4.324 ns after the falling edge, misses by 3.27 ns.
-The window itself is wide at every corner. A capture edge moved 3.3 ns later
-against the read clock than in run 23's layout meets setup at ss, and the same
-delay built from cells is about 1.1 ns at ff, inside the 2.28 ns that the word
-stands there.
+The slowest ss read is bit 31 of word 0xffff0000 read after 0x0000ffff, at 16
+and 20 ns periods (8.47 and 8.49 ns). At 13.02 ns the next read edge comes
+before it, and the same bit reads in 7.59 ns. The figures cover bits 0 and 31
+of two words and one all-ones word, from two start states. The extraction has
+no resistance, so they are lower bounds.
+
+The wrapper captures the word at the rising edge after the read. At ss the
+word comes after that edge, so the present interface cannot work with the real
+macro: run 23's layout allows 4.324 ns after the falling edge and misses by at
+least 4.17 ns. A capture delayed from the read clock by a cell delay sized for
+that at ss shrinks to about 1.2 to 1.5 ns at ff. Whether the word stands long
+enough at ff for it is not established: the 2.28 ns comes from the operating
+point start, and at tt the ramp start closed the window 0.81 ns earlier.
+
+A deselect edge 20.5 ns after the read edge left an all-ones word at
+``dout1`` for the 8 ns watched, at ss and tt. A deselect edge that comes while
+the read is still in progress, as it does at 13.02 ns at ss, was not
+simulated.
 
 The tap memories read 16 words in consecutive cycles in every chip step, up to
-16 in 18 cycles, and the chip buffers up to three in a row and 13 in 18 cycles
-(``make sram-access``). Reading at half rate, so that a deselect edge holds
-each word for a capture one cycle later, would take 32 cycles a step against
-the 19 to 21 cycles of a chip, so the read rate stays at one word a cycle.
+16 in 18 cycles (``make sram-access``). Reading them at half rate would take 32
+cycles a step against the 19 to 21 cycles of a chip. The chip buffers read up
+to three words in a row and 13 in 18 cycles, with the filter and the update at
+most every other cycle and the searcher between them. Their port 0 writes
+about once in 80 cycles.
 
-The clock schedule cannot give the 3.3 ns. An offset is at most 1.5 ns and
-must land within 0.25 ns of one scheduled value at both ss and ff, which
-limits an offset built from cells to about 0.7 ns (section "Clock tree and
-scheduled offsets"). An early clk1 of 0.7 ns and a late capture register of
-0.7 ns give 1.4 ns. The interface must therefore change in one of these ways,
-each of which needs a decision beyond this plan:
+The clock schedule cannot give 4.2 ns. An offset is at most 1.5 ns and must
+land within 0.25 ns of one scheduled value at both ss and ff, which limits an
+offset built from cells to about 0.7 ns (section "Clock tree and scheduled
+offsets"). An early clk1 of 0.7 ns and a late capture register of 0.7 ns give
+1.4 ns at most, and about 224 late capture registers would also cost hold and
+scan at ff. The interface must therefore change in one of these ways, each of
+which needs a decision beyond this plan:
 
 .. list-table::
    :header-rows: 1
@@ -1155,15 +1172,13 @@ each of which needs a decision beyond this plan:
      - what it takes
      - what it costs
    * - read clocks on an early branch
-     - each macro's clk1 taken from the clock root ahead of the tree, about 2.5 ns early at ss and 1 ns at ff, and the capture registers about 0.8 ns late
-     - an offset beyond 1.5 ns that is not the same at ss and ff, so the offset targets of the specification change for the seven read clocks. The read address and ``csb1`` paths lose the same 2.5 ns of setup
+     - each macro's clk1 taken from the clock root ahead of the tree, about 2.5 ns early at ss and 1 ns at ff, and the capture registers about 1.7 ns late
+     - offsets beyond 1.5 ns that differ between ss and ff, on the read clocks and the capture registers, so the specification's offset targets change for them. The read address, ``csb1`` and read-gate enable paths lose the same 2.5 ns of setup (the clock-gating class had +1.128 ns in run 23), and hold at ff is not established
    * - short high phase on clk1
      - a pulse of about 3.5 ns at ss shaped from the gated clock, so that the read phase is 9.5 ns
-     - a clock built from a delay chain, timed by its own generated clock at each corner, and a high phase that must still precharge the bit lines at ff
-   * - taps in registers
-     - the active tap set of 16 pairs in 1,024 flip-flops, with the tap memories written in the background, and the chip-buffer and profile reads spread so that a deselect edge holds each word
-     - an estimated 35,000 um2 and 1 mW more, a new filter datapath, and chip-buffer reads that the searcher's schedule does not allow today
+     - a clock built from a delay chain and timed by its own generated clock at each corner. At ss it gains only about 1.5 ns: the read slows to 9.05 ns and the word arrives 0.47 ns before the next rising edge (run 24), so it does not suffice alone
+   * - taps in registers, other reads alternating ports
+     - the active tap set of 16 pairs in 1,024 flip-flops, with the tap memories written in the background. The chip buffers and the profile memory read on port 0 and port 1 in turn, so that each port reads at most every other cycle and a deselect edge or no edge follows each read, and each word is captured one cycle later
+     - an estimated 35,000 um2 and 1 mW more, a new filter datapath, one more cycle of latency on the chip-buffer reads, and the port-0 writes fitted between reads
 
-Run 24 also tries the macro at ss with a 3.5 ns high phase at 13.02 ns and
-with longer periods (``make sram-read-cycle``). None of these changes is made
-yet.
+None of these changes is made yet.

@@ -211,6 +211,6 @@ otherwise. Area is standard cells, fill and taps aside.
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
-(03_mutants.rst). Runs 21 and 22 are SRAM simulations on the macro's
-netlist (21_sram_views.rst, 22_sram_read_window.rst). signoff.csv holds the figures that the sign-off command
+(03_mutants.rst). Runs 21, 22 and 24 are SRAM simulations on the macro's
+netlist (21_sram_views.rst, 22_sram_read_window.rst, 24_sram_read_ss.rst). signoff.csv holds the figures that the sign-off command
 recorded.
