@@ -318,6 +318,14 @@ A register captures every read at ``dout1`` and every output is driven from a
 register, so the estimate bears on paths inside the block and not on the port
 budgets.
 
+The estimate does not hold at ss. On the macro's extracted layout the read
+takes 7.36 to 8.49 ns after the falling edge at ss, against the 4.324 ns that
+the head's layout allows (runs 23 and 24), so every read path misses there by
+at least 4.17 ns, and the SRAM read interface must change before the block can
+be signed off on real SRAM timing (design review V14). At tt and ff the read
+lands before the capture edge. Releases 1.3 and the head's layout of run 23
+are signed off on the typical view and carry this miss.
+
 The margin of the estimate was measured on the signed-off layout with its
 extracted parasitics (``make sram-margin`` in run 16, the release run of 1.2).
 One factor scales the SRAM's own arcs, its read delay together with the setup
