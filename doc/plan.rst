@@ -1146,7 +1146,7 @@ enough at ff for it is not established: the 2.28 ns comes from the operating
 point start, and at tt the ramp start closed the window 0.81 ns earlier.
 
 A deselect edge 20.5 ns after the read edge left an all-ones word at
-``dout1`` for the 8 ns watched, at ss and tt. A deselect edge that comes while
+``dout1`` for the 8 ns watched, at ss, tt and ff. A deselect edge that comes while
 the read is still in progress, as it does at 13.02 ns at ss, was not
 simulated.
 

@@ -54,6 +54,11 @@ start, so the closing edge of the window depends on what the unread cells hold.
      - 4.785 to 4.920 ns (32 bits)
      - held: every bit still stands 8 ns after the deselect edge
      - 94.6 min
+   * - ff, one read of word 255 (all ones), then a deselect edge
+     - ramp
+     - 3.721 to 3.790 ns (32 bits)
+     - held: every bit still stands 8 ns after the deselect edge
+     - 151.9 min
    * - ss, back-to-back at 16 ns (8 ns high)
      - ramp
      - 7.436 ns (bit 0), 8.472 ns (bit 31)
@@ -86,7 +91,7 @@ rising edge. A shorter high
 phase therefore gains about 1.5 ns, not the 4.2 ns that the capture needs.
 
 A deselect edge 20.5 ns after the read edge left the all-ones word at
-``dout1`` at ss and tt, from both starts at tt, for the 8 ns watched. Run 22
+``dout1`` at ss, tt and ff, from both starts at tt, for the 8 ns watched. Run 22
 assumed that it falls. A deselect edge that comes while the read is still in
 progress, as it does at 13.02 ns at ss, was not simulated.
 
@@ -103,9 +108,9 @@ already exceeds 4.324 ns.
 Left open
 ---------
 
-The single-read decks from the operating point at ss and ff and the ramp decks
-at ff had not finished when this record was written, so the window at ff from
-the ramp start is not known. At tt the single read from the operating point is up to 70 ps slower
+The single-read decks from the operating point at ss and ff and the
+back-to-back deck at ff from the ramp had not finished when this record was
+written, so the window at ff from the ramp start is not known. At tt the single read from the operating point is up to 70 ps slower
 than from the ramp (4.920 against 4.850 ns). The read of word 255 with every bit at 1 is not the worst data pattern:
 bit 31 of word 255 read up to 1 ns slower in the back-to-back decks, where the
 word holds 0xffff0000 and the word before it 0x0000ffff. Only bits 0 and 31
