@@ -8,15 +8,22 @@ proc clock_trees {max_skew max_slew} {
 }
 
 # repair on the routed database, with extraction and incremental routing each round;
-# a round that gains nothing is taken back
+# a round that gains nothing is taken back. Each round's one extraction serves every
+# scene, so each side extracts by the rules of the corner at which it is judged: max RC
+# for setup at ss and min RC for hold at ff, as extract_scenes and the sign-off do.
 proc routed_repair {side margin} {
   global signal_layers rc_rules
   lassign [split $signal_layers -] bottom_layer top_layer
   set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
-  set extract_args [list -ext_model_file [format $rc_rules max]]
   switch $side {
-    setup { repair_routed_timing -skip_hold -setup_margin $margin -extract_args $extract_args -route_args $route_args }
-    hold { repair_routed_timing -hold_margin $margin -extract_args $extract_args -route_args $route_args }
+    setup {
+      set extract_args [list -ext_model_file [format $rc_rules max]]
+      repair_routed_timing -skip_hold -setup_margin $margin -extract_args $extract_args -route_args $route_args
+    }
+    hold {
+      set extract_args [list -ext_model_file [format $rc_rules min]]
+      repair_routed_timing -hold_margin $margin -extract_args $extract_args -route_args $route_args
+    }
     default { error "routed_repair: no side $side" }
   }
 }
