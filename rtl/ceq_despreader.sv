@@ -96,6 +96,15 @@ module ceq_despreader (
   logic [14:0] pending;
   logic [3:0]  next_code;
 
+  // The steps of a symbol's last chip put its burst into the output queue, one code per
+  // cycle. A restart drops the steps of any other chip, but lets these finish, so that a
+  // burst that has begun to leave leaves whole.
+  logic last_chip;
+  logic drop;
+
+  assign last_chip = chip_phase == 4'd15;
+  assign drop = restart && !last_chip;
+
   always_comb begin
     next_code = 4'd0;
     for (int c = 14; c >= 0; c--) begin
@@ -108,9 +117,9 @@ module ceq_despreader (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
-    end else if (restart) begin
+    end else if (drop) begin
       pending <= '0;
-    end else if (chip_valid) begin
+    end else if (chip_valid && !restart) begin
       pending <= chip_slot_start ? code_enable : active_code_enable;
     end else begin
       // drop the lowest set bit
@@ -144,7 +153,7 @@ module ceq_despreader (
     if (!rst_n) begin
       step_valid <= 1'b0;
     end else begin
-      step_valid <= |pending && !restart;
+      step_valid <= |pending && !drop;
     end
   end
 
@@ -189,15 +198,11 @@ module ceq_despreader (
   end
 
   // symbol burst after the last chip
-  logic last_chip;
-
-  assign last_chip = chip_phase == 4'd15;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_valid <= 1'b0;
     end else begin
-      sym_valid <= step_valid && last_chip && !restart;
+      sym_valid <= step_valid && last_chip;
     end
   end
 
