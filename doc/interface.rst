@@ -183,12 +183,12 @@ Mode thresholds payload:
      - next decision point
    * - 3
      - 15:0
-     - ``conv_thr``
+     - ``conv_thr``, unsigned
      - 620 (256 up to release 1.2; 620 in metal from 1.2.1, in the base layers from 1.3)
      - filter's next slot boundary
    * - 4
      - 15:0
-     - ``restart_thr``
+     - ``restart_thr``, unsigned
      - 1024
      - filter's next slot boundary
 
@@ -218,12 +218,16 @@ Faulty packets are dropped whole and counted in status register 5:
 - unknown type (0 or 6 to 15): the given number of payload words is skipped;
 - malformed: a known type with the wrong length, a reserved bit set, or forced
   mode 3; the given number of payload words is skipped;
-- truncated: more than 255 cycles pass between two words of one packet; the
+- truncated: two words of one packet are taken 256 or more cycles apart; the
   parser then expects a header again.
 
-``cmd_ready`` is low while clk_core is in reset and while a status reply waits
-to leave, and high otherwise. A forced mode or thresholds packet that arrives
-while a decision is being loaded applies at the decision after it. A new
+A packet that is both faulty and truncated counts once.
+
+``cmd_ready`` is low while clk_core is in reset and from a status request
+until its reply has left the symbol queue, which can be before the reply is
+transferred, and high otherwise. A forced mode or thresholds packet that
+arrives while a decision is being loaded does not change that decision; each
+field applies at its moment in the table. A new
 scrambling code is prepared in up to 8,192 cycles after its packet; it applies
 at the first frame marker after that.
 
@@ -244,7 +248,7 @@ and bits 7:0 on ``sym_q``.
      - active scrambling code number
    * - 1
      - 14:8, 2, 1, 0
-     - window origin, acquired, converged, mode of the filter's current slot (1 equalizer); cleared by a restart
+     - window origin, acquired (set at the first decision after an acquisition start), converged, mode of the filter's current slot (1 equalizer); cleared by a restart
    * - 2
      - 14:8, 4:0
      - spread and geometry of the last decision, set at the decision point and cleared by a restart
@@ -256,7 +260,7 @@ and bits 7:0 on ``sym_q``.
      - slot error S of the last slot, cleared by a restart
    * - 5
      - 15:8, 7:0
-     - dropped packets, restarts since the core reset (each saturating at 255); a sample-side reset, a missing or early marker, an output overflow and a marker that applies a new scrambling code each count once
+     - dropped packets, restarts since the core reset (each saturating at 255); a sample-side reset, a missing or early marker, an output overflow and a marker that applies a new scrambling code each count once, and a marker that is both counts once; a sample-side reset counts only if it ends after the core reset
    * - 6
      - 14:0
      - enable bits of the active code set
@@ -272,11 +276,14 @@ Soft symbols and replies
 
 After the last chip of each symbol the enabled codes leave in index order, one
 word per code. A status reply waits until the symbol queue is empty, so it
-never splits a burst. Symbols and replies never overwrite each other. While
+never splits a burst. With the symbol queue empty a reply is on the output
+within three cycles of its request; otherwise it follows the last symbol ahead
+of it. Symbols and replies never overwrite each other. While
 ``sym_ready`` is low the queue of 16 symbols fills, the filter then holds, and
 after 512 chips of delay the block counts a restart and acquires again (see
 the specification's output queue section). The number of restarts is in
-status register 5.
+status register 5. Every restart but a core reset keeps the symbols already
+queued.
 
 Resets
 ------
@@ -322,3 +329,6 @@ Requests on one resource
      - applies at the next decision point or slot boundary, as tabled; a packet never changes a switch already loaded
    * - two packets of one kind before they take effect
      - the later one wins
+
+Whether a packet that completes within two chip periods of the filter's slot
+boundary applies at it or at the next one is free.

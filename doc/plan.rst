@@ -299,7 +299,8 @@ the same chip-step strobe, so every lane switches on the same chip.
 
 The decision of slot s therefore takes effect at the start of slot s+1. Its
 profile is that of slot s-1 and its channel estimates come from block 4 of
-slot s.
+slot s. The first decision after an acquisition start counts as a switch from
+rake, so a forced equalizer starts from its rake taps.
 
 Acquisition
 -----------
