@@ -312,7 +312,9 @@ frame marker, which starts acquisition at word 0 (slot 0). Slot 0 is
 accumulated, the first decision at slot chip 1024 of slot 1 fixes the origin
 and loads the first taps, and the filter starts at output chip 5,120, the
 first chip of slot 2. The first symbols are those of slot 2, so no symbol
-leaves with taps that were never loaded. The first slot runs in rake mode
+leaves with taps that were never loaded. A restart that reaches the core
+while a symbol's burst is entering the output queue lets that burst finish,
+so every burst leaves whole or not at all. The first slot runs in rake mode
 unless the equalizer is forced.
 
 Output queue and backpressure

@@ -25,6 +25,9 @@ TRUNCATE_SAFE = 20
 TRUNCATE_SURE = 30
 CODE_PREPARE = 820
 GUARD = 60
+# A restart drops a symbol unless its burst has begun, which takes this many lines after the
+# odd sample of its last word. A sample-side reset reaches the core later than a marker.
+BURST_REACH = {"early marker": 3, "new code": 3, "missing marker": 3, "sample reset": 4}
 
 
 class CaseError(Exception):
@@ -707,6 +710,9 @@ class Model:
             for m in range(symbols):
                 last_chip = start + 16 * m + 15
                 line = self.word_line(segment, last_chip + half + 15)
+                reach = BURST_REACH.get(segment.reason)
+                if reach is not None and segment.end - line < reach:
+                    continue
                 for c, out_i, out_q in outputs:
                     result["symbols"].append((line, segment.number, last_chip, c, int(out_i[m]), int(out_q[m])))
 

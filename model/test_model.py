@@ -153,3 +153,27 @@ def test_faulty_packets():
     config, dropped = timeline.at(1000)
     assert dropped == 13
     assert config.forced_mode == 1
+
+
+@pytest.mark.parametrize("kind, bit, reach", [("marker", 16, 3), ("reset", 19, 4)])
+def test_restart_keeps_whole_bursts(kind, bit, reach):
+    transmitter = gc.Transmitter(5, 0)
+    rng = np.random.default_rng(5)
+    samples = 2 * (3 * cm.SLOT + 100)
+    sample_i, sample_q = gc.receive(transmitter, samples, [(0, gc.SINGLE)], 24.0, 40.0, rng)
+    frame = (np.arange(samples) % cm.FRAME_SAMPLES == 0).astype(np.int64)
+    stimulus = (1 << 17) | (frame << 16) | ((sample_i & 0xFF) << 8) | (sample_q & 0xFF)
+    model = cm.Model()
+    model.run(stimulus.tolist(), [])
+    origin = model.results[0]["origin"]
+    chip = cm.FIRST_CHIP + 16 * 10 + 15
+    odd_sample = 2 * (chip + origin // 2 + 15) + 1
+
+    # the restart k lines after the odd sample of the symbol's last word
+    for k, whole in ((reach - 1, False), (reach, True)):
+        restarted = stimulus.copy()
+        restarted[odd_sample + k] |= 1 << bit
+        symbols, _ = cm.Model().run(restarted.tolist(), [])
+        codes = [c for _, _, last, c, _, _ in symbols if last == chip]
+        assert codes == (list(range(15)) if whole else []), (kind, k)
+        assert [c for _, _, last, c, _, _ in symbols if last == chip - 16] == list(range(15))
