@@ -2,9 +2,11 @@
 # by the step's name
 
 # clock trees with a bound on skew, which the builder would otherwise spend on timing, a
-# slew aim at the registers, and clock gates copied beside their registers
-proc clock_trees {max_skew max_slew} {
-  clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -clone_clock_gates
+# slew aim at the registers, the given cell at the root, and clock gates copied beside
+# their registers
+proc clock_trees {max_skew max_slew {root_buffer ""}} {
+  set root_args [expr {$root_buffer eq "" ? {} : [list -root_buf $root_buffer]}]
+  clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew {*}$root_args -clone_clock_gates
 }
 
 # repair on the routed database, with extraction and incremental routing each round;
