@@ -7,7 +7,7 @@ set_placement_padding -global -left $place_padding -right $place_padding
 
 # trees
 estimate_parasitics -placement
-clock_trees $clock_max_skew $clock_max_slew
+clock_trees $clock_max_skew $clock_max_slew $clock_root_buffer
 
 # clk_smp tree level with clk_core
 # in shift and capture both clock pins carry the tester clock and the fifo's clk_smp
