@@ -74,10 +74,11 @@ set clock_max_skew 0.3
 # gated branches 3.3 to 3.6 ns deep, and the sign-off holds 150 ps at tt, which is about
 # 0.24 ns at ss
 set clock_max_slew 0.20
-# a strong root keeps the trunk's levels fast; left to pick by load, the builder put an
+# a strong root inverter keeps the trunk fast. Left to pick by load, the builder put an
 # inv_6 at the root and a clkinv_4 with 0.40 ns of slew at the second level, and the
-# insertion at ss reached 3.55 ns against the 3.5 ns limit
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+# insertion at ss reached 3.55 ns against the 3.5 ns limit. A clkbuf_16 root turned the
+# whole tree into clkbuf cells, which cost 2 mW at tt.
+set clock_root_buffer sky130_fd_sc_hd__inv_16
 set clock_match_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_match_tolerance 0.1
 # every path class keeps 0.5 ns of setup at ss, so repair aims 0.1 ns past that, and
