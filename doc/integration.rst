@@ -117,12 +117,12 @@ Each gate has ``scan_en`` as its test enable: with ``scan_en`` high every gate
 is open and shift clocks every flip-flop, and in ``func`` and ``capture`` the
 gates follow their enables.
 
-The clk_core pin loads 43 fF, the input of the tree's root inverter
+The clk_core pin loads 44 fF, the input of the tree's root inverter
 (inv_16). The mean arrivals in the layout figures are the sign-off's, with the
 constraints' buf_2 driving the pin, which takes about 0.43 ns at ss and
 0.18 ns at ff into that load. The SDC of the hand-off views counts the latency
-from an ideal edge at the pin instead (2.867 ns at ss, 1.564 ns at tt and
-1.051 ns at ff in run 16), so the top adds the delay of its own driver.
+from an ideal edge at the pin instead (2.557 ns at ss, 1.400 ns at tt and
+0.946 ns at ff in run 25), so the top adds the delay of its own driver.
 
 Offsets of single clock pins from the balanced tree are written in a skew
 schedule, each with its reason. The scheduled values and those achieved at ss
@@ -226,10 +226,10 @@ Power
 
 Power is computed by the sign-off at tt in ``func`` on the testbench's
 ``workload`` run, with the activity of a simulation without cell delays, so
-glitch power is left out. Release 1.3 draws 61.47 mW there, release 1.2
-61.64 mW and release 1.1 87.35 mW (the power reports are in
-runs/power_14.txt, runs/power_16.txt and runs/power_20.txt, with their
-generator ``make power-report``).
+glitch power is left out. Release 1.4 draws 63.06 mW there, release 1.3
+61.47 mW, release 1.2 61.64 mW and release 1.1 87.35 mW (the power reports are
+in runs/power_14.txt, runs/power_16.txt, runs/power_20.txt and
+runs/power_25.txt, with their generator ``make power-report``).
 
 .. list-table::
    :header-rows: 1
@@ -238,31 +238,39 @@ generator ``make power-report``).
      - release 1.1 (run 14), mW
      - release 1.2 (run 16), mW
      - release 1.3 (run 20), mW
+     - release 1.4 (run 25), mW
    * - clock tree
      - 8.31
      - 5.07
      - 5.14
+     - 4.86
    * - clock gates
      - 0.03
      - 0.33
      - 0.34
+     - 0.41
    * - registers
      - 13.78
      - 7.06
+     - 7.05
      - 7.05
    * - logic
      - 9.49
      - 9.50
      - 9.27
+     - 9.57
    * - standard cells
      - 31.65
      - 21.95
      - 21.79
+     - 21.89
    * - SRAMs, Liberty power
      - 20.74
      - 4.68
      - 4.68
+     - 6.17
    * - SRAMs, 5 mW each as the limits add
+     - 35.00
      - 35.00
      - 35.00
      - 35.00
@@ -270,6 +278,7 @@ generator ``make power-report``).
      - 87.35
      - 61.64
      - 61.47
+     - 63.06
 
 The SRAM figure is what the SRAM's typical view and the limits give, and no
 more. The view charges the same energy at every clock edge of a port (9.6 pJ),
@@ -289,8 +298,11 @@ drop. The feedback multiplexers that the gates replace switched only when
 their data changed, and two thirds of the logic power is in the filter lanes,
 which work on 92% of the cycles. The spare cells of release 1.2 drew 1.3 nW
 of leakage, and the 2,341 spares and 412 ties of release 1.3 draw 12.81 nW
-(runs/20_spares.txt). In release 1.3 the logic draws 0.23 mW less, on a new
-synthesis of the RTL.
+(runs/20_spares.txt), and the 2,498 spares and 432 ties of release 1.4
+13.64 nW (runs/25_spares.txt). In release 1.4 the SRAM Liberty power rises by
+1.49 mW, because each read port sees one more clock edge after every read (the
+deselect edge of design review V3), and the clock tree draws 0.28 mW less than
+in release 1.3.
 
 SRAM timing
 -----------
@@ -306,7 +318,7 @@ to the 1 ns design limit instead.
 
 Each SRAM port is clocked through its own gate (section "Clocks"), so the
 port's clock pin sees edges only in the cycles that access it, and one more
-after each write. The gate stands in the clock network, so the chip select,
+after each access, so that the macro deselects the port. The gate stands in the clock network, so the chip select,
 address and data are timed against the gated clock at the pin, with the gate's
 delay in its arrival, and the gate's enable is timed as a clock-gating check at
 the gate. The write clocks of u_tm0 and u_tm1 still run 0.30 ns late by the
@@ -319,15 +331,15 @@ register, so the estimate bears on paths inside the block and not on the port
 budgets.
 
 The estimate does not hold at ss. On the macro's extracted layout the read
-takes 7.36 to 8.49 ns after the falling edge at ss, against the 4.324 ns that
-the head's layout allows (runs 23 and 24), so every read path misses there by
-at least 4.17 ns, and the SRAM read interface must change before the block can
-be signed off on real SRAM timing (design review V14). At tt and ff the read
-lands before the capture edge. Releases 1.3 and the head's layout of run 23
-are signed off on the typical view and carry this miss.
+takes 7.36 to 8.49 ns after the falling edge at ss (run 24), against the
+4.934 ns that release 1.4's layout allows before its first read path fails
+(run 25), so that path misses by 2.43 to 3.56 ns, and the SRAM read interface
+must change before the block can be signed off on real SRAM timing (design
+review V14). Release 1.4 is signed off on the typical view and carries this
+miss, which signoff/pending lists.
 
 The margin of the estimate was measured on the signed-off layout with its
-extracted parasitics (``make sram-margin`` in run 16, the release run of 1.2).
+extracted parasitics (``make sram-margin`` in run 25, the release run of 1.4).
 One factor scales the SRAM's own arcs, its read delay together with the setup
 or hold value at its inputs, where the sign-off derates the delay alone by 1.10
 at ss and 0.90 at ff.
@@ -339,11 +351,11 @@ at ss and 0.90 at ff.
      - factor at the first failure
      - first failing path
    * - setup at ss
-     - 12.28
-     - u_tm1 read from ``dout1[30]`` into ``read_data[30]``, +4.19 ns as signed off
+     - 12.42
+     - u_tm0 read from ``dout1[8]`` into ``read_data[8]``, +4.517 ns as signed off
    * - hold at ff
      - none from 1 down to 0
-     - u_tm1 ``csb0`` from ``u_fir.tm1_wr_en``, +0.183 ns as signed off and +0.132 ns with the SRAM's arcs at zero
+     - ``u_fir.load_word0[22]`` into u_tm0 ``din0[22]``, +0.130 ns as signed off and +0.080 ns with the SRAM's arcs at zero
 
 A factor on the read delay says little, because the typical view launches the
 read data 0.34 to 0.48 ns after the falling clock edge, far less than a macro
@@ -363,19 +375,17 @@ arrives at each pin through its gate.
      - allowed
      - first failing path
    * - read data after the falling clock edge
-     - 0.412 ns (u_tm1 ``dout1[30]``)
-     - 4.598 ns
-     - u_tm1 ``dout1[30]`` into ``read_data[30]``
+     - 0.422 ns (u_tm0 ``dout1[12]``)
+     - 4.934 ns
+     - u_tm0 ``dout1[12]`` into ``read_data[12]``
    * - setup of the write port's inputs
-     - 0.103 ns (u_tm0 ``din0[21]``)
-     - 1.846 ns
-     - ``u_nlms0.term_i[0]`` into u_tm0 ``din0[21]``
+     - 0.103 ns (u_tm0 ``din0[17]``)
+     - 1.975 ns
+     - ``u_nlms0.term_i[0]`` into u_tm0 ``din0[17]``
 
-A read may thus take about 4.2 ns after the falling edge in the library's own
+A read may thus take about 4.5 ns after the falling edge in the library's own
 terms before the first read path fails, and the write port's setup may grow by
-1.74 ns. In release 1.1 the allowed values were 4.515 ns and 1.739 ns, so
-the new layout leaves 0.08 ns more to the reads and 0.11 ns more to the
-writes.
+1.87 ns.
 
 Release 1.2
 -----------
@@ -493,21 +503,92 @@ block than in release 1.2. Every view of the hand-off changes with the new
 layout; ``check-views`` now passes on all 292 figures, so the ``smp_valid``
 hold gap of release 1.2 is gone.
 
+Release 1.4
+-----------
+
+Release 1.4 is a full-layer revision with two RTL changes. Each SRAM read port
+gets one more clock edge after every read, so that the macro deselects it
+(design review V3). A restart that reaches the core while a symbol's burst
+enters the output queue lets the burst finish, so the soft-symbol port never
+shows a cut burst ("Carluke-CEQ interface", section "Soft symbols and
+replies"). A restart up to 3 samples after the odd sample of a symbol's last
+word (2 for a frame marker) drops that symbol whole, and a later one lets it
+leave whole. The symbols of the eleven locked runs are those of release 1.0.1
+bit for bit, and the ports, outline, pin order and pin places are those of
+release 1.2, so the top keeps release 1.2's LEF abstract. The layout is built
+anew by the whole flow and signed off under the release bars (run 25).
+
+Every setup slack at ss keeps 0.5 ns or more by class of path on the kit's
+typical SRAM view, and hold at ff stays positive in every mode. The figures
+are from ``make worst-paths`` on the sign-off's parasitics, in ``func``,
+against release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at ss, release 1.3, ns
+     - setup at ss, release 1.4, ns
+     - hold at ff, release 1.3, ns
+     - hold at ff, release 1.4, ns
+   * - register to register
+     - +1.002
+     - +1.095
+     - +0.138
+     - +0.159
+   * - into the SRAMs
+     - +1.801
+     - +1.872
+     - +0.132
+     - +0.136
+   * - out of the SRAMs
+     - +3.950
+     - +4.512
+     - +6.725
+     - +6.750
+   * - clock-gating checks
+     - +1.427
+     - +1.718
+     - +0.325
+     - +0.351
+   * - register to output
+     - +2.405
+     - +2.274
+     - +0.409
+     - +0.413
+   * - input to register
+     - +1.178
+     - +0.867
+     - +0.156
+     - +0.128
+   * - scan ports and scan data pins
+     - +0.771
+     - +1.049
+     - +0.129
+     - +0.096
+
+The out-of-SRAM figures hold on the typical view only (section "SRAM
+timing"). In ``shift`` and ``capture`` the worst hold at ff is +0.096 ns, that
+of ``func``. clk_core's insertion at ss is 2.817 to 3.136 ns with 0.32 ns of
+skew, and 1.055 to 1.179 ns at ff. ``check-views`` passes on 291 of 292
+figures. At ss the Liberty model asks 0.031 ns more hold at ``smp_valid`` than
+flat timing gives, so it errs on the safe side there.
+
 Spare cells
 -----------
 
-Release 1.3 places its spare cells by reach, so that a metal-only change of any
+Releases 1.3 and 1.4 place their spare cells by reach, so that a metal-only change of any
 register stays within the 1 ns slew limit at ss ("Carluke-CEQ specification",
-section "Spare cells"). 63 full clusters stand within 150 um of every
+section "Spare cells"). In release 1.4, 70 full clusters stand within 150 um of every
 flip-flop, each with inv_2 (2), inv_4 (2), nand2_2, nand2_4, nor2_2, a21oi_2,
-o21ai_2, and2_2, or2_2, mux2_2, xor2_2, buf_4 and sdfrtp_1. 349 small
+o21ai_2, and2_2, or2_2, mux2_2, xor2_2, buf_4 and sdfrtp_1. 362 small
 clusters of inv_2, inv_4, nand2_2 and nand2_4 stand nearer to the flip-flops
 whose D driver reaches less, down to 5 um for the weakest. Each cell is named
 ``spare_N_KIND_I``, with every input on the cluster's own tie net
 ``spare_N_low`` (tie cell ``spare_N_tie``). The list by cluster with each
-cluster's place and leakage is in runs/20_spares.txt, from ``make
+cluster's place and leakage is in runs/25_spares.txt, from ``make
 spare-report``, the distance from every flip-flop to its spares is in
-runs/20_spare_reach.txt, from ``make spare-reach``, and the picture below
+runs/25_spare_reach.txt, from ``make spare-reach``, and the picture below
 marks the clusters in blue, with the clock gates in red.
 
 A change uses a spare by cutting the inputs that it needs off the tie net,
@@ -527,7 +608,8 @@ on a ``dont_touch`` flip-flop, and the spare flip-flops stay off the scan
 chains.
 
 ``make eco-layout`` makes such a change on the routed layout of release 1.3,
-which the whole flow rebuilds and eco/release_1.3.sha256 identifies. It routes
+which the whole flow rebuilds at commit 10ec4de and eco/release_1.3.sha256
+identifies. A change on release 1.4 needs that release's sha256 in eco/ first. It routes
 the changed nets while every other wire and the metal fill are held, so that
 only mcon, met1 to met4 and their vias change. Its trial, which turns
 ``conv_thr`` back to 256 on six bits, reached 0.521 ns of slew at ss at worst
@@ -586,19 +668,20 @@ The points below lie outside what the sign-off and the project's own checks
 prove.
 
 - The SRAM timing rests on a typical view only, and the 140 address and mask
-  pins exceed the SRAM's 40 ps slew limit (section "SRAM timing").
+  pins exceed the SRAM's 40 ps slew limit (section "SRAM timing"). On the
+  macro's extracted layout the read at ss misses the capture edge, which
+  signoff/pending lists.
 - The SRAMs are black boxes to DRC and LVS, and their power is an estimate, so
   the power and the IR drop are estimates too. Their view charges energy only
   at clock edges, so the SRAM part of the power saving is what that view shows
   (section "Power").
-- The 2,341 spare cells are tied off and take part in no test. A spare
+- The 2,498 spare cells are tied off and take part in no test. A spare
   flip-flop put to use needs a scan connection of its own if it is to be
   tested, and one on a gated clock takes a clock buffer's leaf (section "Spare
   cells"). A change of every bit of a wide register in one place needs more
   spares than one cluster holds.
-- Three setup classes are 0.09 to 0.29 ns lower than in release 1.2, from the
-  new synthesis, its placement and power recovery (run 20); each keeps more
-  than 1.0 ns.
+- ``check-views`` fails on the ``smp_valid`` hold figure at ss, on the safe
+  side by 0.031 ns (section "Release 1.4").
 - ``shift`` is not searched for crossings.
 - Metal density is not checked and crosstalk is not judged.
 - The equivalence proof holds ``scan_en`` at 0 and leaves out ``scan_out``,

@@ -1142,8 +1142,8 @@ no resistance, so they are lower bounds.
 
 The wrapper captures the word at the rising edge after the read. At ss the
 word comes after that edge, so the present interface cannot work with the real
-macro: run 23's layout allows 4.324 ns after the falling edge and misses by at
-least 4.17 ns. A capture delayed from the read clock by a cell delay sized for
+macro: release 1.4's layout allows 4.934 ns after the falling edge before its
+first read path fails (run 25), which misses by 2.43 to 3.56 ns. A capture delayed from the read clock by a cell delay sized for
 that at ss shrinks to about 1.2 to 1.5 ns at ff. Whether the word stands long
 enough at ff for it is not established: the 2.28 ns comes from the operating
 point start, and at tt the ramp start closed the window 0.81 ns earlier.

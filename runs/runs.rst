@@ -208,6 +208,16 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 363,626 um2
      - 23_deselect_edge.rst
+   * - 25
+     - aa0d886, clean clone, after a failed first release run of 5cbd381 and a recorded run of 64da923
+     - release run of 1.4: the whole flow to GDS, ``signoff run --release``, views, worst paths, SRAM margin, gate-level runs, spare report and spare reach, and the ``burst_restart`` case
+     - +0.867 ns
+     - 0
+     - +0.096 ns
+     - 0
+     - 0
+     - 377,027 um2
+     - 25_release.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
