@@ -248,13 +248,13 @@ and bits 7:0 on ``sym_q``.
      - active scrambling code number
    * - 1
      - 14:8, 2, 1, 0
-     - window origin, acquired (set at the first decision after an acquisition start), converged, mode of the filter's current slot (1 equalizer); cleared by a restart
+     - window origin, acquired (set within 300 cycles after the first decision point after an acquisition start), converged, mode of the filter's current slot (1 equalizer); cleared by a restart
    * - 2
      - 14:8, 4:0
-     - spread and geometry of the last decision, set at the decision point and cleared by a restart
+     - spread and geometry of the last decision, set within 300 cycles after the decision point and cleared by a restart
    * - 3
      - 10:8, 6:0
-     - number of fingers and peak hypothesis of the last decision, set at the decision point and cleared by a restart
+     - number of fingers and peak hypothesis of the last decision, set within 300 cycles after the decision point and cleared by a restart
    * - 4
      - 15:0
      - slot error S of the last slot, cleared by a restart
