@@ -180,10 +180,10 @@ module ceq #(
   logic        dec_taken;
   logic        rake_sel;
   logic        eq_sel;
-  logic [6:0]  spread;
-  logic [4:0]  geometry;
-  logic [2:0]  finger_count;
-  logic [6:0]  peak;
+  logic [6:0]  status_spread;
+  logic [4:0]  status_geometry;
+  logic [2:0]  status_fingers;
+  logic [6:0]  status_peak;
 
   ceq_searcher u_searcher (
     .clk          (clk_core),
@@ -222,10 +222,10 @@ module ceq #(
     .origin       (origin),
     .dec_valid    (dec_valid),
     .dec_mode     (dec_mode),
-    .spread       (spread),
-    .geometry     (geometry),
-    .finger_count (finger_count),
-    .peak         (peak)
+    .status_spread   (status_spread),
+    .status_geometry (status_geometry),
+    .status_fingers  (status_fingers),
+    .status_peak     (status_peak)
   );
 
   ceq_sram_256x32 u_dp (
@@ -412,10 +412,10 @@ module ceq #(
     .acquired           (acquired),
     .converged          (converged),
     .mode               (mode),
-    .spread             (spread),
-    .geometry           (geometry),
-    .finger_count       (finger_count),
-    .peak               (peak),
+    .status_spread      (status_spread),
+    .status_geometry    (status_geometry),
+    .status_fingers     (status_fingers),
+    .status_peak        (status_peak),
     .slot_error         (slot_error),
     .active_code_enable (active_code_enable),
     .status_taken       (status_taken),

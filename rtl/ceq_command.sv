@@ -9,10 +9,10 @@ module ceq_command (
   input  logic        acquired,
   input  logic        converged,
   input  logic        mode,
-  input  logic [6:0]  spread,
-  input  logic [4:0]  geometry,
-  input  logic [2:0]  finger_count,
-  input  logic [6:0]  peak,
+  input  logic [6:0]  status_spread,
+  input  logic [4:0]  status_geometry,
+  input  logic [2:0]  status_fingers,
+  input  logic [6:0]  status_peak,
   input  logic [15:0] slot_error,
   input  logic [14:0] active_code_enable,
   input  logic        status_taken,
@@ -324,8 +324,8 @@ module ceq_command (
     case (request_index)
       4'd0: register_value = {3'd0, active_number};
       4'd1: register_value = {1'b0, origin, 5'd0, acquired, converged, mode};
-      4'd2: register_value = {1'b0, spread, 3'd0, geometry};
-      4'd3: register_value = {5'd0, finger_count, 1'b0, peak};
+      4'd2: register_value = {1'b0, status_spread, 3'd0, status_geometry};
+      4'd3: register_value = {5'd0, status_fingers, 1'b0, status_peak};
       4'd4: register_value = slot_error;
       4'd5: register_value = {dropped, restarts};
       4'd6: register_value = {1'b0, active_code_enable};

@@ -35,10 +35,10 @@ module ceq_searcher (
   output logic [6:0]   origin,
   output logic         dec_valid,
   output logic         dec_mode,
-  output logic [6:0]   spread,
-  output logic [4:0]   geometry,
-  output logic [2:0]   finger_count,
-  output logic [6:0]   peak
+  output logic [6:0]   status_spread,
+  output logic [4:0]   status_geometry,
+  output logic [2:0]   status_fingers,
+  output logic [6:0]   status_peak
 );
 
   typedef enum logic [2:0] {
@@ -141,6 +141,10 @@ module ceq_searcher (
   logic        new_finger;
   logic        found;
   logic [6:0]  first_h;
+  logic [6:0]  peak;
+  logic [4:0]  geometry;
+  logic [6:0]  spread;
+  logic [2:0]  finger_count;
   logic [5:0]  origin_pair;
   logic [5:0]  peak_pair;
   logic [6:0]  finger_h [4];
@@ -593,6 +597,28 @@ module ceq_searcher (
       end else if (load_start) begin
         estimate_armed <= 1'b0;
       end
+    end
+  end
+
+  // Status registers 2 and 3 read copies that take the decision's fields at CLOSE, whose
+  // finger may still count there, so that a read gives the fields of one decision: peak,
+  // geometry, spread and finger_count are working registers from decision_start to CLOSE.
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_peak <= '0;
+      status_geometry <= '0;
+      status_spread <= '0;
+      status_fingers <= '0;
+    end else if (restart) begin
+      status_peak <= '0;
+      status_geometry <= '0;
+      status_spread <= '0;
+      status_fingers <= '0;
+    end else if (state == CLOSE) begin
+      status_peak <= peak;
+      status_geometry <= geometry;
+      status_spread <= spread;
+      status_fingers <= new_finger ? finger_count + 3'd1 : finger_count;
     end
   end
 
