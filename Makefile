@@ -188,6 +188,7 @@ include scripts/margin.mk
 include scripts/eco.mk
 include scripts/conv_reset.mk
 include scripts/burst_restart.mk
+include scripts/status_decision.mk
 include scripts/eco_compare.mk
 include scripts/spare_reach.mk
 include scripts/sram_pins.mk

@@ -177,3 +177,13 @@ def test_restart_keeps_whole_bursts(kind, bit, reach):
         codes = [c for _, _, last, c, _, _ in symbols if last == chip]
         assert codes == (list(range(15)) if whole else []), (kind, k)
         assert [c for _, _, last, c, _, _ in symbols if last == chip - 16] == list(range(15))
+
+
+def test_status_decision_case_is_current(tmp_path):
+    import gen_status_decision as gs
+
+    assert gs.main(["--root", str(tmp_path)]) == 0
+    case = Path("tests") / "cases" / gs.NAME
+    root = Path(__file__).resolve().parent.parent
+    for name in ("stimulus.hex", "decisions.hex"):
+        assert (tmp_path / case / name).read_text() == (root / case / name).read_text(), name

@@ -16,7 +16,7 @@ SCAN_MODELS := tb/scan/cells.v tb/models/$(SRAM).v
 ARRIVALS := $(foreach corner,$(CLOCK_CORNERS),--arrivals $(firstword $(subst _, ,$(corner))) $(CHECKS)/clocks/arrivals_$(corner).tsv)
 OWN_CHECKS := check-utilization check-hold-buffers check-clocks check-offsets check-scan check-fourstate \
   check-fourstate-synthesis check-fourstate-layout check-random-start check-fourstate-bench check-symbols check-gating \
-  check-survivors check-conv-reset check-conv-reset-gate check-burst-restart spare-reach
+  check-survivors check-conv-reset check-conv-reset-gate check-burst-restart check-status-decision spare-reach
 
 include tools/fourstate.mk
 include tools/randomstart.mk

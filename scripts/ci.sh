@@ -26,7 +26,8 @@ step() {
 
 step model python3 -m pytest model -q
 step function signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-step rtl-checks make check-gating check-survivors check-conv-reset check-conv-reset-test check-burst-restart check-burst-restart-test
+step rtl-checks make check-gating check-survivors check-conv-reset check-conv-reset-test check-burst-restart check-burst-restart-test \
+  check-status-decision check-status-decision-test
 step flow make ci-flow
 step own-check-tests make own-check-tests handoff-report-test gds-xor-test eco-report-test
 
