@@ -123,12 +123,15 @@ set max_fanout 20
 # the route that the D driver drives within the slew budget at ss (leg_reach.tsv) as a
 # placed distance, route / 1.1 - 20 um, and at most 150 um. D drivers under 30 um of
 # route are upsized first. Full sites are chosen 30 um inside the reach and small ones
-# 15 um, for a cluster's span and for legalization.
+# 15 um, for a cluster's span and for legalization. A flip-flop that global placement
+# leaves over a macro counts at every edge within 30 um of the nearest, since the
+# legalizer can take any of them.
 set spare_reach 150
 set spare_route_ratio 1.1
 set spare_route_local 20
 set spare_leg_route 30
 set spare_cover 120
+set spare_edge_tie 30
 set spare_cover_least 5
 set spare_small_margin 15
 set spare_width 20

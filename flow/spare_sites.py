@@ -17,8 +17,9 @@ def read_rows(path, columns):
 
 
 class Core:
-    def __init__(self, box, blocked, avoided, grid):
+    def __init__(self, box, blocked, avoided, grid, edge_tie):
         self.box = box
+        self.edge_tie = edge_tie
         self.blocked = blocked
         self.avoided = avoided
         self.grid = grid
@@ -29,24 +30,26 @@ class Core:
             return False
         return not any(x < bx1 and x + width > bx0 and y < by1 and y + height > by0 for bx0, by0, bx1, by1 in boxes)
 
-    # global placement leaves some flip-flops over a macro, where legalization will move
-    # them to the nearest edge, so they are counted there
+    # Global placement leaves some flip-flops over a macro, where legalization moves them to
+    # an edge. It may take any edge within edge_tie of the nearest, so they count at each.
     def outside(self, x, y):
         for bx0, by0, bx1, by1 in self.blocked:
             if bx0 < x < bx1 and by0 < y < by1:
-                return min(((bx0, y), (bx1, y), (x, by0), (x, by1)), key=lambda p: abs(p[0] - x) + abs(p[1] - y))
-        return x, y
+                edges = [(bx0, y), (bx1, y), (x, by0), (x, by1)]
+                near = min(abs(px - x) + abs(py - y) for px, py in edges)
+                return [(px, py) for px, py in edges if abs(px - x) + abs(py - y) <= near + self.edge_tie]
+        return [(x, y)]
 
     def cover(self, flops, width, height, sites_before):
         """Greedy cover of (x, y, radius) flip-flops by sites for a width x height cluster centred on each."""
         grid = self.grid
         bins = {}
         radius = {}
-        for x, y, distance in flops:
-            x, y = self.outside(x, y)
-            key = (round(x / grid), round(y / grid))
-            bins[key] = bins.get(key, 0) + 1
-            radius[key] = min(radius.get(key, distance), distance)
+        for flop_x, flop_y, distance in flops:
+            for x, y in self.outside(flop_x, flop_y):
+                key = (round(x / grid), round(y / grid))
+                bins[key] = bins.get(key, 0) + 1
+                radius[key] = min(radius.get(key, distance), distance)
         for key in list(bins):
             if any(abs(key[0] * grid - x) + abs(key[1] * grid - y) <= radius[key] for x, y in sites_before):
                 del bins[key]
@@ -119,13 +122,16 @@ def main():
     parser.add_argument("--cluster", required=True, nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--small", required=True, nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", type=float, default=10.0)
+    parser.add_argument("--edge-tie", type=float, default=0.0,
+                        help="a flip-flop over a macro counts at each edge this much farther than the nearest, in um")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     flops = read_rows(arguments.flops, 4)
     if not flops:
         sys.exit("spare sites: no flip-flops given")
-    core = Core(tuple(arguments.core), read_rows(arguments.blocked, 4), read_rows(arguments.avoided, 4), arguments.grid)
+    core = Core(tuple(arguments.core), read_rows(arguments.blocked, 4), read_rows(arguments.avoided, 4), arguments.grid,
+                arguments.edge_tie)
 
     # full clusters within the common reach first, then small ones for the flip-flops whose
     # own reach no full cluster meets

@@ -60,7 +60,7 @@ close $avoided
 # within each flip-flop's own reach
 set cluster_height [expr {$spare_rows * $row_height}]
 puts [exec python3 $::env(FLOW_DIR)/spare_sites.py --flops $build_dir/spare_flops.tsv --blocked $build_dir/spare_blocked.tsv \
-  --avoided $build_dir/spare_avoided.tsv \
+  --avoided $build_dir/spare_avoided.tsv --edge-tie $spare_edge_tie \
   --core [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] \
   [expr {[$core yMax] / double($dbu)}] --cluster $spare_width $cluster_height --small $spare_small_width $row_height \
   --out $build_dir/spare_sites.tsv]
