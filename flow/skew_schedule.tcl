@@ -20,6 +20,9 @@ set skew_schedule {
 }
 
 set skew_buffer sky130_fd_sc_hd__clkbuf_2
+# Routing moved the offsets from the placement estimate by up to 0.094 ns at ss and 0.030
+# at ff (run 26), so each corner's error is judged with that much added.
+set skew_route_drift {0.10 0.04}
 
 proc scheduled_registers {} {
   global skew_schedule
@@ -28,10 +31,10 @@ proc scheduled_registers {} {
 
 # late offsets are built from leaf delay, clock buffers ahead of the pin, one at a time
 # while the next one, judged by the step of the last, brings the worse of the two
-# corners nearer the scheduled value. An early one needs a branch tapped higher in the
-# tree, which no entry asks for.
+# corners, with its drift, nearer the scheduled value. An early one needs a branch tapped
+# higher in the tree, which no entry asks for.
 proc apply_skew_schedule {} {
-  global skew_schedule skew_buffer
+  global skew_schedule skew_buffer skew_route_drift
   foreach entry $skew_schedule {
     lassign $entry name offset
     if {$offset < 0} { error "skew schedule: $name asks $offset ns, and no early branch is built" }
@@ -47,8 +50,12 @@ proc apply_skew_schedule {} {
         lappend achieved [expr {[clock_arrival $pin $scene clk_core] - $mean}]
       }
       if {[llength $previous]} { set step [lmap now $achieved before $previous {expr {$now - $before}}] }
-      set error [tcl::mathfunc::max {*}[lmap value $achieved {expr {abs($value - $offset)}}]]
-      set next [tcl::mathfunc::max {*}[lmap value $achieved delta $step {expr {abs($value + $delta - $offset)}}]]
+      set error [tcl::mathfunc::max {*}[lmap value $achieved drift $skew_route_drift {
+        expr {abs($value - $offset) + $drift}
+      }]]
+      set next [tcl::mathfunc::max {*}[lmap value $achieved delta $step drift $skew_route_drift {
+        expr {abs($value + $delta - $offset) + $drift}
+      }]]
       if {$next >= $error || $count >= 12} break
       set_dont_touch [insert_buffer -load_pins $pin -buffer_cell $skew_buffer -buffer_name skew -net_name skew]
       estimate_parasitics -placement
