@@ -9,6 +9,13 @@ proc clock_trees {max_skew max_slew {root_buffer ""}} {
   clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew {*}$root_args -clone_clock_gates
 }
 
+# setup repair by steps that change a few cells at a time, each timed; the default
+# repair opens with a sizing pass over whole paths, which at global route sized 3,718
+# cells up for 12 ends 0.107 ns under the margin
+proc narrow_setup_repair {margin} {
+  repair_timing -setup -setup_margin $margin -few_cells
+}
+
 # repair on the routed database, with extraction and incremental routing each round;
 # a round that gains nothing is taken back. Each round's one extraction serves every
 # scene, so each side extracts by the rules of the corner at which it is judged: max RC
