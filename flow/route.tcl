@@ -18,7 +18,7 @@ if {$::env(ROUTE_PART) eq "global"} {
   global_route -start_incremental
   lift_case_analysis
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  narrow_setup_repair $setup_margin
   reread_constraints
   set cells_before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
   repair_timing -hold -hold_margin $hold_margin
