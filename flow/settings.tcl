@@ -70,10 +70,11 @@ set strap_offset 13.6
 
 # clock tree and repair
 set clock_max_skew 0.3
-# slew aimed at the register clock pins at ss; the builder's own aim of 0.16 ns left the
-# gated branches 3.3 to 3.6 ns deep, and the sign-off holds 150 ps at tt, which is about
-# 0.24 ns at ss
-set clock_max_slew 0.20
+# slew aimed at the register clock pins at ss. The sign-off holds 150 ps at tt, which is
+# about 0.24 ns at ss. On the placement of run 26 an aim of 0.20 ns built 11 to 14 levels
+# with the clock gate copies under two leaf levels, 3.50 ns deep at ss after routing, and
+# 0.16 ns built 12 to 16 levels and 3.79 ns; 0.18 ns builds 10 to 13 levels and 3.25 ns.
+set clock_max_slew 0.18
 # a strong root inverter keeps the trunk fast. Left to pick by load, the builder put an
 # inv_6 at the root and a clkinv_4 with 0.40 ns of slew at the second level, and the
 # insertion at ss reached 3.55 ns against the 3.5 ns limit. A clkbuf_16 root turned the
