@@ -226,10 +226,11 @@ Power
 
 Power is computed by the sign-off at tt in ``func`` on the testbench's
 ``workload`` run, with the activity of a simulation without cell delays, so
-glitch power is left out. Release 1.4 draws 63.06 mW there, release 1.3
-61.47 mW, release 1.2 61.64 mW and release 1.1 87.35 mW (the power reports are
-in runs/power_14.txt, runs/power_16.txt, runs/power_20.txt and
-runs/power_25.txt, with their generator ``make power-report``).
+glitch power is left out. Release 1.5 draws 62.57 mW there, release 1.4
+63.06 mW, release 1.3 61.47 mW, release 1.2 61.64 mW and release 1.1 87.35 mW
+(the power reports are in runs/power_14.txt, runs/power_16.txt,
+runs/power_20.txt, runs/power_25.txt and runs/power_26.txt, with their
+generator ``make power-report``).
 
 .. list-table::
    :header-rows: 1
@@ -239,37 +240,45 @@ runs/power_25.txt, with their generator ``make power-report``).
      - release 1.2 (run 16), mW
      - release 1.3 (run 20), mW
      - release 1.4 (run 25), mW
+     - release 1.5 (run 26), mW
    * - clock tree
      - 8.31
      - 5.07
      - 5.14
      - 4.86
+     - 5.40
    * - clock gates
      - 0.03
      - 0.33
      - 0.34
      - 0.41
+     - 0.39
    * - registers
      - 13.78
      - 7.06
      - 7.05
      - 7.05
+     - 6.99
    * - logic
      - 9.49
      - 9.50
      - 9.27
      - 9.57
+     - 8.62
    * - standard cells
      - 31.65
      - 21.95
      - 21.79
      - 21.89
+     - 21.40
    * - SRAMs, Liberty power
      - 20.74
      - 4.68
      - 4.68
      - 6.17
+     - 6.17
    * - SRAMs, 5 mW each as the limits add
+     - 35.00
      - 35.00
      - 35.00
      - 35.00
@@ -279,6 +288,7 @@ runs/power_25.txt, with their generator ``make power-report``).
      - 61.64
      - 61.47
      - 63.06
+     - 62.57
 
 The SRAM figure is what the SRAM's typical view and the limits give, and no
 more. The view charges the same energy at every clock edge of a port (9.6 pJ),
@@ -298,8 +308,9 @@ drop. The feedback multiplexers that the gates replace switched only when
 their data changed, and two thirds of the logic power is in the filter lanes,
 which work on 92% of the cycles. The spare cells of release 1.2 drew 1.3 nW
 of leakage, and the 2,341 spares and 412 ties of release 1.3 draw 12.81 nW
-(runs/20_spares.txt), and the 2,498 spares and 432 ties of release 1.4
-13.64 nW (runs/25_spares.txt). In release 1.4 the SRAM Liberty power rises by
+(runs/20_spares.txt), the 2,498 spares and 432 ties of release 1.4
+13.64 nW (runs/25_spares.txt), and the 2,429 spares and 423 ties of release
+1.5 13.27 nW (runs/26_spares.txt). In release 1.4 the SRAM Liberty power rises by
 1.49 mW, because each read port sees one more clock edge after every read (the
 deselect edge of design review V3), and the clock tree draws 0.28 mW less than
 in release 1.3.
@@ -332,14 +343,14 @@ budgets.
 
 The estimate does not hold at ss. On the macro's extracted layout the read
 takes 7.36 to 8.49 ns after the falling edge at ss (run 24), against the
-4.934 ns that release 1.4's layout allows before its first read path fails
-(run 25), so that path misses by 2.43 to 3.56 ns, and the SRAM read interface
+4.429 ns that release 1.5's layout allows before its first read path fails
+(run 26), so that path misses by 2.93 to 4.06 ns, and the SRAM read interface
 must change before the block can be signed off on real SRAM timing (design
-review V14). Release 1.4 is signed off on the typical view and carries this
+review V14). Release 1.5 is signed off on the typical view and carries this
 miss, which signoff/pending lists.
 
 The margin of the estimate was measured on the signed-off layout with its
-extracted parasitics (``make sram-margin`` in run 25, the release run of 1.4).
+extracted parasitics (``make sram-margin`` in run 26, the release run of 1.5).
 One factor scales the SRAM's own arcs, its read delay together with the setup
 or hold value at its inputs, where the sign-off derates the delay alone by 1.10
 at ss and 0.90 at ff.
@@ -351,11 +362,11 @@ at ss and 0.90 at ff.
      - factor at the first failure
      - first failing path
    * - setup at ss
-     - 12.42
-     - u_tm0 read from ``dout1[8]`` into ``read_data[8]``, +4.517 ns as signed off
+     - 12.00
+     - u_tm0 read from ``dout1[20]`` into ``read_data[20]``, +4.787 ns as signed off
    * - hold at ff
      - none from 1 down to 0
-     - ``u_fir.load_word0[22]`` into u_tm0 ``din0[22]``, +0.130 ns as signed off and +0.080 ns with the SRAM's arcs at zero
+     - ``u_fir.load_word0[13]`` into u_tm0 ``din0[13]``, +0.141 ns as signed off and +0.090 ns with the SRAM's arcs at zero
 
 A factor on the read delay says little, because the typical view launches the
 read data 0.34 to 0.48 ns after the falling clock edge, far less than a macro
@@ -375,17 +386,17 @@ arrives at each pin through its gate.
      - allowed
      - first failing path
    * - read data after the falling clock edge
-     - 0.422 ns (u_tm0 ``dout1[12]``)
-     - 4.934 ns
-     - u_tm0 ``dout1[12]`` into ``read_data[12]``
+     - 0.391 ns (u_tm1 ``dout1[7]``)
+     - 4.429 ns
+     - u_tm1 ``dout1[7]`` into ``read_data[7]``
    * - setup of the write port's inputs
-     - 0.103 ns (u_tm0 ``din0[17]``)
-     - 1.975 ns
-     - ``u_nlms0.term_i[0]`` into u_tm0 ``din0[17]``
+     - 0.103 ns (u_tm1 ``din0[13]``)
+     - 1.470 ns
+     - ``u_nlms1.term_q[0]`` into u_tm1 ``din0[13]``
 
-A read may thus take about 4.5 ns after the falling edge in the library's own
+A read may thus take about 4.0 ns after the falling edge in the library's own
 terms before the first read path fails, and the write port's setup may grow by
-1.87 ns.
+1.37 ns.
 
 Release 1.2
 -----------
@@ -574,21 +585,89 @@ skew, and 1.055 to 1.179 ns at ff. ``check-views`` passes on 291 of 292
 figures. At ss the Liberty model asks 0.031 ns more hold at ``smp_valid`` than
 flat timing gives, so it errs on the safe side there.
 
+Release 1.5
+-----------
+
+Release 1.5 is a full-layer revision with one RTL change. Status registers 2
+and 3 read copies of the decision's fields that load when the decision closes,
+at most 264 cycles after the decision point, so a read while a decision is
+taken gives the last decision or the new one ("Carluke-CEQ interface", section
+"Status registers"). The symbols of the eleven locked runs are those of
+release 1.0.1 bit for bit, and the ports, outline, pin order and pin places are
+those of release 1.2, so the top keeps release 1.2's LEF abstract. The layout
+is built anew by the whole flow and signed off under the release bars (run
+26).
+
+Every setup slack at ss keeps 0.5 ns or more by class of path on the kit's
+typical SRAM view, and hold at ff stays positive in every mode. The figures
+are from ``make worst-paths`` on the sign-off's parasitics, in ``func``,
+against release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at ss, release 1.4, ns
+     - setup at ss, release 1.5, ns
+     - hold at ff, release 1.4, ns
+     - hold at ff, release 1.5, ns
+   * - register to register
+     - +1.095
+     - +0.744
+     - +0.159
+     - +0.140
+   * - into the SRAMs
+     - +1.872
+     - +1.367
+     - +0.136
+     - +0.146
+   * - out of the SRAMs
+     - +4.512
+     - +4.038
+     - +6.750
+     - +6.645
+   * - clock-gating checks
+     - +1.718
+     - +1.161
+     - +0.351
+     - +0.211
+   * - register to output
+     - +2.274
+     - +2.479
+     - +0.413
+     - +0.331
+   * - input to register
+     - +0.867
+     - +0.895
+     - +0.128
+     - +0.142
+   * - scan ports and scan data pins
+     - +1.049
+     - +0.884
+     - +0.096
+     - +0.102
+
+The out-of-SRAM figures hold on the typical view only (section "SRAM
+timing"). In ``shift`` and ``capture`` the worst hold at ff is +0.102 ns, that
+of ``func``. clk_core's insertion at ss is 2.936 to 3.247 ns with 0.31 ns of
+skew, and 1.083 to 1.221 ns at ff, so the top's tree sees the block 0.11 ns
+later at ss than release 1.4. ``check-views`` passes on all 292 figures.
+
 Spare cells
 -----------
 
-Releases 1.3 and 1.4 place their spare cells by reach, so that a metal-only change of any
+Releases 1.3 to 1.5 place their spare cells by reach, so that a metal-only change of any
 register stays within the 1 ns slew limit at ss ("Carluke-CEQ specification",
-section "Spare cells"). In release 1.4, 70 full clusters stand within 150 um of every
+section "Spare cells"). In release 1.5, 67 full clusters stand within 150 um of every
 flip-flop, each with inv_2 (2), inv_4 (2), nand2_2, nand2_4, nor2_2, a21oi_2,
-o21ai_2, and2_2, or2_2, mux2_2, xor2_2, buf_4 and sdfrtp_1. 362 small
+o21ai_2, and2_2, or2_2, mux2_2, xor2_2, buf_4 and sdfrtp_1. 356 small
 clusters of inv_2, inv_4, nand2_2 and nand2_4 stand nearer to the flip-flops
 whose D driver reaches less, down to 5 um for the weakest. Each cell is named
 ``spare_N_KIND_I``, with every input on the cluster's own tie net
 ``spare_N_low`` (tie cell ``spare_N_tie``). The list by cluster with each
-cluster's place and leakage is in runs/25_spares.txt, from ``make
+cluster's place and leakage is in runs/26_spares.txt, from ``make
 spare-report``, the distance from every flip-flop to its spares is in
-runs/25_spare_reach.txt, from ``make spare-reach``, and the picture below
+runs/26_spare_reach.txt, from ``make spare-reach``, and the picture below
 marks the clusters in blue, with the clock gates in red.
 
 A change uses a spare by cutting the inputs that it needs off the tie net,
@@ -609,7 +688,7 @@ chains.
 
 ``make eco-layout`` makes such a change on the routed layout of release 1.3,
 which the whole flow rebuilds at commit 10ec4de and eco/release_1.3.sha256
-identifies. A change on release 1.4 needs that release's sha256 in eco/ first. It routes
+identifies. A change on release 1.5 needs that release's sha256 in eco/ first. It routes
 the changed nets while every other wire and the metal fill are held, so that
 only mcon, met1 to met4 and their vias change. Its trial, which turns
 ``conv_thr`` back to 256 on six bits, reached 0.521 ns of slew at ss at worst
@@ -675,13 +754,11 @@ prove.
   the power and the IR drop are estimates too. Their view charges energy only
   at clock edges, so the SRAM part of the power saving is what that view shows
   (section "Power").
-- The 2,498 spare cells are tied off and take part in no test. A spare
+- The 2,429 spare cells are tied off and take part in no test. A spare
   flip-flop put to use needs a scan connection of its own if it is to be
   tested, and one on a gated clock takes a clock buffer's leaf (section "Spare
   cells"). A change of every bit of a wide register in one place needs more
   spares than one cluster holds.
-- ``check-views`` fails on the ``smp_valid`` hold figure at ss, on the safe
-  side by 0.031 ns (section "Release 1.4").
 - ``shift`` is not searched for crossings.
 - Metal density is not checked and crosstalk is not judged.
 - The equivalence proof holds ``scan_en`` at 0 and leaves out ``scan_out``,

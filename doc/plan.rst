@@ -490,7 +490,9 @@ delay shrinks by a factor of about 2.7 to 3.4 from ss to ff, so an offset of
 a ns at ss is a third of that or more at ff, and the scheduled value lies
 between the two. Both corners then stay within 0.25 ns only for a up to about
 0.7 ns at ss. An early offset would need its own branch tapped higher in the
-tree, since leaf delay can only add.
+tree, since leaf delay can only add. The buffers are counted on the placement
+estimate, with 0.10 ns at ss and 0.04 ns at ff added to each corner's error for
+the drift that routing adds (run 26).
 
 The schedule is chosen from a slack table of every SRAM clock pin and of the
 delayed-LMS loop registers, setup at ss and hold at ff. The separate clock pins
@@ -823,8 +825,9 @@ placed:
    than the way to its nearest spares is upsized within its family, since
    repair and power recovery size cells down. Run 19 upsized 29 there.
 
-A flip-flop that global placement leaves over a macro counts at the macro's
-nearest edge. Where a flip-flop's own point has no room for a cluster (beside a
+A flip-flop that global placement leaves over a macro counts at every edge of
+the macro within 30 um of the nearest, since legalization may move it to any
+of them. Where a flip-flop's own point has no room for a cluster (beside a
 macro halo or the core's edge), the nearest point with room is taken, and a
 soft-blocked channel between macros is taken only where nothing else is near
 enough. Every site so stands among flip-flops, and none stands where no logic
@@ -1142,8 +1145,8 @@ no resistance, so they are lower bounds.
 
 The wrapper captures the word at the rising edge after the read. At ss the
 word comes after that edge, so the present interface cannot work with the real
-macro: release 1.4's layout allows 4.934 ns after the falling edge before its
-first read path fails (run 25), which misses by 2.43 to 3.56 ns. A capture delayed from the read clock by a cell delay sized for
+macro: release 1.5's layout allows 4.429 ns after the falling edge before its
+first read path fails (run 26), which misses by 2.93 to 4.06 ns. A capture delayed from the read clock by a cell delay sized for
 that at ss shrinks to about 1.2 to 1.5 ns at ff. Whether the word stands long
 enough at ff for it is not established: the 2.28 ns comes from the operating
 point start, and at tt the ramp start closed the window 0.81 ns earlier.

@@ -218,6 +218,16 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 377,027 um2
      - 25_release.rst
+   * - 26
+     - 00c09be, clean clone, after a recorded run of d78e8b3 whose layout failed spare reach, a recorded run of 5503abc that failed the standard-cell power goal, and a recorded run of c6bf7ac
+     - release run of 1.5: the whole flow to GDS, ``signoff run --release``, views, worst paths, SRAM margin, gate-level runs, spare report and spare reach, and the ``burst_restart`` and ``status_decision`` cases
+     - +0.744 ns
+     - 0
+     - +0.102 ns
+     - 0
+     - 0
+     - 367,578 um2
+     - 26_release.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
