@@ -55,8 +55,8 @@ counted it at the east edge, and legalization moved it to the north edge.
 Such a flip-flop now counts at every edge within 30 um of the nearest.
 
 With the new sites the placement after the spares changed, and two more
-figures moved out of bounds in the recorded run of commit 5503abc and in its
-trials:
+figures moved out of bounds, the offsets in a trial of commit f02cc7c and the
+standard-cell power in the recorded run of commit 5503abc:
 
 .. code-block:: text
 
