@@ -4,6 +4,10 @@ SRAM_MARGIN := $(abspath build/checks/sram_margin)
 SRAM_MARGIN_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_MARGIN_RUNS := ss_100C_1v60:setup ff_n40C_1v95:hold
 SRAM_MARGIN_THREADS ?= 2
+# least read time allowed at ss after the falling clock edge, in ns: the figure at which
+# the read at ss is listed as a miss (release 1.4's layout), which no later layout may
+# fall behind
+SRAM_READ_FLOOR := 4.934
 
 .PHONY: sram-margin
 
@@ -15,7 +19,7 @@ sram-margin: $(filter-out $(SRAM_LIB),$(FLOW_COMMON))
 	@rm -f $(SRAM_MARGIN)/*.rpt $(SRAM_MARGIN)/*.log
 	@for run in $(SRAM_MARGIN_RUNS); do \
 	  corner=$${run%%:*}; \
-	  $(FLOW_ENV) THREADS=$(SRAM_MARGIN_THREADS) CHECK_DEF=$(abspath $(CHECK_DEF)) CORNER=$$corner SIDE=$${run##*:} \
+	  $(FLOW_ENV) THREADS=$(SRAM_MARGIN_THREADS) CHECK_DEF=$(abspath $(CHECK_DEF)) CORNER=$$corner SIDE=$${run##*:} READ_FLOOR=$(SRAM_READ_FLOOR) \
 	    CORNER_LIB=$(SRAM_MARGIN_CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib SPEF=$(abspath $(PARASITICS))/$$corner.spef \
 	    REPORT=$(SRAM_MARGIN)/$$corner.rpt \
 	    openroad -exit -no_init scripts/sram_margin.tcl > $(SRAM_MARGIN)/$$corner.log 2>&1 & \
@@ -27,8 +31,27 @@ sram-margin: $(filter-out $(SRAM_LIB),$(FLOW_COMMON))
 	  wait $$1 || { status=1; failed="$$failed $$log"; }; shift; \
 	  grep '^sram margin ' $$log || { tail -20 $$log; echo "sram margin $$run: no result, see $$log"; status=1; }; \
 	done; \
-	for log in $$failed; do grep '^Error' $$log || tail -3 $$log; echo "sram margin: $$log ends in an error"; done; \
+	for log in $$failed; do grep '^Error' $$log; echo "sram margin: $$log fails"; done; \
 	exit $$status
+
+# The bad case: the layout with the first cell on each sram read-data net swapped for
+# the same kind at drive 1 (scripts/weaken_reads.py), read on the layout's parasitics.
+# The read floor at ss must fail there, and nothing else.
+SRAM_MARGIN_TEST := $(abspath build/checks/sram_margin_test)
+.PHONY: sram-margin-test
+sram-margin-test: $(filter-out $(SRAM_LIB),$(FLOW_COMMON)) scripts/weaken_reads.py
+	@mkdir -p $(SRAM_MARGIN_TEST)
+	@rm -f $(SRAM_MARGIN_TEST)/*
+	python3 scripts/weaken_reads.py $(CHECK_DEF) $(SRAM_MARGIN_TEST)/weak.def
+	@if $(FLOW_ENV) THREADS=$(SRAM_MARGIN_THREADS) CHECK_DEF=$(SRAM_MARGIN_TEST)/weak.def CORNER=ss_100C_1v60 SIDE=setup \
+	    READ_FLOOR=$(SRAM_READ_FLOOR) CORNER_LIB=$(SRAM_MARGIN_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    SPEF=$(abspath $(PARASITICS))/ss_100C_1v60.spef REPORT=$(SRAM_MARGIN_TEST)/ss_100C_1v60.rpt \
+	    openroad -exit -no_init scripts/sram_margin.tcl > $(SRAM_MARGIN_TEST)/ss_100C_1v60.log 2>&1; then \
+	  grep '^sram margin ' $(SRAM_MARGIN_TEST)/ss_100C_1v60.log; echo "sram-margin-test: the weakened layout passed"; exit 1; \
+	fi
+	@grep '^sram margin read floor ss: .* under the floor of $(SRAM_READ_FLOOR) ns' $(SRAM_MARGIN_TEST)/ss_100C_1v60.log \
+	  || { tail -20 $(SRAM_MARGIN_TEST)/ss_100C_1v60.log; echo "sram-margin-test: no failure at the read floor"; exit 1; }
+	@echo "sram-margin-test: the weakened layout fails the read floor, as it must"
 
 # power by kind and by unit, with the duty of each enable group and sram port, from the
 # per-instance power and activity of a sign-off run

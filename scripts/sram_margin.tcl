@@ -18,6 +18,13 @@ if {$side eq "setup"} {
 } else {
   error "SIDE must be setup or hold, not $side"
 }
+# at ss the read time allowed must reach the floor, in ns after the falling clock edge
+if {$side eq "setup"} {
+  if {![info exists ::env(READ_FLOOR)] || ![string is double -strict $::env(READ_FLOOR)]} {
+    error "READ_FLOOR must give the least read time allowed at ss"
+  }
+  set read_floor $::env(READ_FLOOR)
+}
 
 foreach name {CHECK_DEF SPEF CORNER_LIB SRAM_LIB SRAM_LEF} {
   if {![file readable $::env($name)]} { error "$name: cannot read $::env($name)" }
@@ -283,6 +290,7 @@ proc time_figure {kind annotate figure unit notes} {
     $kind [lindex [split $corner _] 0] $present_text $limit $unit [expr {$limit - $present_text}] $pin $port \
     [path_text $arguments] $limit $pass_slack $beyond $fail_slack]
   write_report $line $arguments {*}$notes
+  return [list $limit $pin $port]
 }
 
 restore_signed_off
@@ -341,7 +349,7 @@ set notes [list \
   "allowed is the latest arrival after the falling edge at the sram clock pin, with the sram delay derate at 1.0 and every read arc annotated" \
   "first five:"]
 foreach figure [lrange $read_figures 0 4] { lappend notes "  [figure_text $figure]" }
-time_figure read annotate_read [lindex $read_figures 0] "after the falling clock edge" $notes
+set read_first [time_figure read annotate_read [lindex $read_figures 0] "after the falling clock edge" $notes]
 
 sta::remove_delay_slew_annotations
 restore_signed_off
@@ -375,3 +383,15 @@ foreach port {0 1} {
 lappend notes "first five:"
 foreach figure [lrange $write_figures 0 4] { lappend notes "  [figure_text $figure]" }
 time_figure write annotate_write [lindex $write_figures 0] setup $notes
+
+# the verdict on the read floor comes last, once every figure stands in the report
+lassign $read_first limit pin port
+set under [expr {round($limit * 1000) < round($read_floor * 1000)}]
+set line [format "sram margin read floor %s: allowed %.3f ns after the falling clock edge at %s %s, %s the floor of %.3f ns%s" \
+  [lindex [split $corner _] 0] $limit $pin $port [expr {$under ? "under" : "at or over"}] $read_floor \
+  [expr {$under ? [format ", short by %.3f ns" [expr {$read_floor - $limit}]] : ""}]]
+set report [open $::env(REPORT) a]
+puts $report $line
+close $report
+puts $line
+if {$under} { exit 1 }
