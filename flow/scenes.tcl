@@ -17,6 +17,7 @@ proc read_scenes {} {
     define_scene ${mode}_ss -mode $mode -liberty [list $slow_lib $::env(SRAM_LIB)]
     define_scene ${mode}_ff -mode $mode -liberty [list $fast_lib $::env(SRAM_LIB)]
   }
+  time_sram_reads [lmap mode $modes { format %s_ss $mode }]
 }
 
 # port budgets count from the built tree, so the constraints are read again once it stands
@@ -24,6 +25,7 @@ proc reread_constraints {} {
   read_sdc -mode func $::env(SDC_FUNC)
   read_sdc -mode shift $::env(SDC_SHIFT)
   read_sdc -mode capture $::env(SDC_CAPTURE)
+  time_sram_reads [lmap mode $::modes { format %s_ss $mode }]
 }
 
 # case analysis holds scan_en and scan_mode still, so repair finds no slew on their nets

@@ -88,6 +88,15 @@ set setup_guard 0.5
 set setup_margin 0.6
 set hold_margin 0.15
 set hold_pad_cell sky130_fd_sc_hd__dlygate4sd1_1
+# sram read data at ss. The sram view is typical and reads in about 0.4 ns, against the
+# macro's far longer read at ss, so that the repairs took the read paths as free and
+# strung weak buffers on them. From the clock tree on, every sram read arc is timed at
+# the slow corner as this aim less the setup margin, so that the repairs keep every read
+# path allowing the read word this long after the falling clock edge. sram-margin
+# requires 4.934 ns; the aim keeps about 0.1 ns over that for the flow's parasitics
+# against the sign-off's. Placement repairs before the tree, with ideal clocks and no
+# setup margin, and is left as it was.
+set sram_read_aim 5.05
 # registers of the delayed-lms loop, from the tap read to the write-back sum
 set loop_registers {
   u_tm0.read_data* u_tm1.read_data*
