@@ -2,20 +2,20 @@ name,figure,value
 ceq,bench_cycles_per_chip,20
 ceq,bench_latency_cycles,47
 ceq,bench_mode_latency_delta_cycles,0
-ceq,cell_area_um2,367578
+ceq,cell_area_um2,368133
 ceq,core_area_um2,3.60541e+06
 ceq,die_area_um2,3.6932e+06
-ceq,excepted_endpoints,2211
+ceq,excepted_endpoints,2201
 ceq,exceptions,14
-ceq,hold_slack_ns,0.102057
+ceq,hold_slack_ns,0.128267
 ceq,max_delays_ns,56.04
 ceq,period_ns,13.02
-ceq,power_mw,62.5673
-ceq,setup_slack_ns,0.743862
-ceq,stdcell_power_mw,21.3967
+ceq,power_mw,62.5649
+ceq,setup_slack_ns,0.757127
+ceq,stdcell_power_mw,21.39
 ceq,synth_cells,26163
-ceq,timed_endpoints,34950
-ceq,wire_length_um,1.58111e+06
+ceq,timed_endpoints,34945
+ceq,wire_length_um,1.60505e+06
 ceq-eco,bench_cycles_per_chip,20
 ceq-eco,bench_latency_cycles,47
 ceq-eco,bench_mode_latency_delta_cycles,0
