@@ -426,7 +426,7 @@ figures of V3, V4 and V8.
      - A piece is kept only from a run that finished (its analysis statistics present, exit status 0 or 1), and it holds the measurements alone. The driver kills its simulations on a stop signal. The plan says that a stop loses the decks in flight, up to four for each corner.
      - Own reading of ``sram/characterize.py``. A stop in mid-run has not been tried.
    * - V14
-     - At ss the extracted macro gives its word 7.36 to 8.49 ns after the falling edge of clk1, up to 1.98 ns after the rising edge at which the wrapper captures it. Release 1.5's layout allows 4.429 ns before its first read path fails (run 26), so that path misses by 2.93 to 4.06 ns. The tap memories read in consecutive cycles, so no later edge of the same clock sees the word, and the offsets that the specification allows (1.5 ns, within 0.25 ns at ss and ff) give about 1.4 ns.
+     - At ss the extracted macro gives its word 7.36 to 8.49 ns after the falling edge of clk1, up to 1.98 ns after the rising edge at which the wrapper captures it. Release 1.6's layout allows 5.101 ns before its first read path fails (run 27), so that path misses by 2.26 to 3.39 ns. The tap memories read in consecutive cycles, so no later edge of the same clock sees the word, and the offsets that the specification allows (1.5 ns, within 0.25 ns at ss and ff) give about 1.4 ns.
      - serious
      - The SRAM read interface changes at its cause (plan, section "Read data at ss and the capture edge"): the read clocks on an early branch with the offset targets changed for them, or the active taps in registers with the other reads alternating between the ports. A shorter high phase on clk1 gains about 1.5 ns and does not suffice alone. Each needs a decision on the specification's targets or memory plan, and none is made yet.
      - ``make sram-read-short`` and ``make sram-read-cycle`` (run 24): back-to-back reads at 13.02 ns at ss reach 1.54 to 1.56 V of the 1.60 V rail, with the word at ``dout1`` from +1.08 to +4.91 ns about the next rising edge; the same bit reads in 8.47 and 8.49 ns at 16 and 20 ns periods. ``make sram-access`` for the read rates. The worst data pattern, the start state of the unwritten cells, the window at ff from the ramp start and a deselect edge during a read are not simulated. Open.

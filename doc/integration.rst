@@ -226,10 +226,11 @@ Power
 
 Power is computed by the sign-off at tt in ``func`` on the testbench's
 ``workload`` run, with the activity of a simulation without cell delays, so
-glitch power is left out. Release 1.5 draws 62.57 mW there, release 1.4
-63.06 mW, release 1.3 61.47 mW, release 1.2 61.64 mW and release 1.1 87.35 mW
+glitch power is left out. Release 1.6 draws 62.56 mW there, release 1.5
+62.57 mW, release 1.4 63.06 mW, release 1.3 61.47 mW, release 1.2 61.64 mW and release 1.1 87.35 mW
 (the power reports are in runs/power_14.txt, runs/power_16.txt,
-runs/power_20.txt, runs/power_25.txt and runs/power_26.txt, with their
+runs/power_20.txt, runs/power_25.txt, runs/power_26.txt and
+runs/power_27.txt, with their
 generator ``make power-report``).
 
 .. list-table::
@@ -241,17 +242,20 @@ generator ``make power-report``).
      - release 1.3 (run 20), mW
      - release 1.4 (run 25), mW
      - release 1.5 (run 26), mW
+     - release 1.6 (run 27), mW
    * - clock tree
      - 8.31
      - 5.07
      - 5.14
      - 4.86
      - 5.40
+     - 5.41
    * - clock gates
      - 0.03
      - 0.33
      - 0.34
      - 0.41
+     - 0.39
      - 0.39
    * - registers
      - 13.78
@@ -259,11 +263,13 @@ generator ``make power-report``).
      - 7.05
      - 7.05
      - 6.99
+     - 6.97
    * - logic
      - 9.49
      - 9.50
      - 9.27
      - 9.57
+     - 8.62
      - 8.62
    * - standard cells
      - 31.65
@@ -271,13 +277,16 @@ generator ``make power-report``).
      - 21.79
      - 21.89
      - 21.40
+     - 21.39
    * - SRAMs, Liberty power
      - 20.74
      - 4.68
      - 4.68
      - 6.17
      - 6.17
+     - 6.17
    * - SRAMs, 5 mW each as the limits add
+     - 35.00
      - 35.00
      - 35.00
      - 35.00
@@ -289,6 +298,7 @@ generator ``make power-report``).
      - 61.47
      - 63.06
      - 62.57
+     - 62.56
 
 The SRAM figure is what the SRAM's typical view and the limits give, and no
 more. The view charges the same energy at every clock edge of a port (9.6 pJ),
@@ -310,7 +320,8 @@ which work on 92% of the cycles. The spare cells of release 1.2 drew 1.3 nW
 of leakage, and the 2,341 spares and 412 ties of release 1.3 draw 12.81 nW
 (runs/20_spares.txt), the 2,498 spares and 432 ties of release 1.4
 13.64 nW (runs/25_spares.txt), and the 2,429 spares and 423 ties of release
-1.5 13.27 nW (runs/26_spares.txt). In release 1.4 the SRAM Liberty power rises by
+1.5 13.27 nW (runs/26_spares.txt), as do release 1.6's (runs/27_spares.txt).
+In release 1.4 the SRAM Liberty power rises by
 1.49 mW, because each read port sees one more clock edge after every read (the
 deselect edge of design review V3), and the clock tree draws 0.28 mW less than
 in release 1.3.
@@ -343,14 +354,17 @@ budgets.
 
 The estimate does not hold at ss. On the macro's extracted layout the read
 takes 7.36 to 8.49 ns after the falling edge at ss (run 24), against the
-4.429 ns that release 1.5's layout allows before its first read path fails
-(run 26), so that path misses by 2.93 to 4.06 ns, and the SRAM read interface
+5.101 ns that release 1.6's layout allows before its first read path fails
+(run 27), so that path misses by 2.26 to 3.39 ns, and the SRAM read interface
 must change before the block can be signed off on real SRAM timing (design
-review V14). Release 1.5 is signed off on the typical view and carries this
-miss, which signoff/pending lists.
+review V14). Release 1.6 is signed off on the typical view and carries this
+miss, which signoff/pending lists. The flow times every SRAM read arc at ss
+at 5.05 ns from the clock tree on, so that its repairs keep the read paths
+short, and ``make sram-margin`` fails when the first read path allows less
+than 4.934 ns, the figure at which the miss is listed.
 
 The margin of the estimate was measured on the signed-off layout with its
-extracted parasitics (``make sram-margin`` in run 26, the release run of 1.5).
+extracted parasitics (``make sram-margin`` in run 27, the release run of 1.6).
 One factor scales the SRAM's own arcs, its read delay together with the setup
 or hold value at its inputs, where the sign-off derates the delay alone by 1.10
 at ss and 0.90 at ff.
@@ -362,11 +376,11 @@ at ss and 0.90 at ff.
      - factor at the first failure
      - first failing path
    * - setup at ss
-     - 12.00
-     - u_tm0 read from ``dout1[20]`` into ``read_data[20]``, +4.787 ns as signed off
+     - 12.72
+     - u_tm1 read from ``dout1[3]`` into ``read_data[3]``, +4.671 ns as signed off
    * - hold at ff
      - none from 1 down to 0
-     - ``u_fir.load_word0[13]`` into u_tm0 ``din0[13]``, +0.141 ns as signed off and +0.090 ns with the SRAM's arcs at zero
+     - ``u_fir.load_word0[13]`` into u_tm0 ``din0[13]``, +0.134 ns as signed off and +0.084 ns with the SRAM's arcs at zero
 
 A factor on the read delay says little, because the typical view launches the
 read data 0.34 to 0.48 ns after the falling clock edge, far less than a macro
@@ -386,17 +400,17 @@ arrives at each pin through its gate.
      - allowed
      - first failing path
    * - read data after the falling clock edge
-     - 0.391 ns (u_tm1 ``dout1[7]``)
-     - 4.429 ns
-     - u_tm1 ``dout1[7]`` into ``read_data[7]``
+     - 0.405 ns (u_cb0 ``dout1[23]``)
+     - 5.101 ns
+     - u_cb0 ``dout1[23]`` into ``read_data[23]``
    * - setup of the write port's inputs
-     - 0.103 ns (u_tm1 ``din0[13]``)
-     - 1.470 ns
-     - ``u_nlms1.term_q[0]`` into u_tm1 ``din0[13]``
+     - 0.103 ns (u_tm0 ``din0[1]``)
+     - 1.601 ns
+     - ``u_nlms0.term_q[0]`` into u_tm0 ``din0[1]``
 
-A read may thus take about 4.0 ns after the falling edge in the library's own
+A read may thus take about 4.7 ns after the falling edge in the library's own
 terms before the first read path fails, and the write port's setup may grow by
-1.37 ns.
+1.50 ns.
 
 Release 1.2
 -----------
@@ -653,21 +667,86 @@ of ``func``. clk_core's insertion at ss is 2.936 to 3.247 ns with 0.31 ns of
 skew, and 1.083 to 1.221 ns at ff, so the top's tree sees the block 0.11 ns
 later at ss than release 1.4. ``check-views`` passes on all 292 figures.
 
+Release 1.6
+-----------
+
+Release 1.6 is a full-layer revision of release 1.5 with the same RTL, ports,
+outline, pin order and pin places, so the top keeps release 1.2's LEF
+abstract. Its flow times every SRAM read arc at ss at 5.05 ns from the clock
+tree on (section "SRAM timing"), and the repairs shortened the SRAM read
+paths: the first read path allows the read word 5.101 ns after the falling
+clock edge at ss, against 4.429 ns in release 1.5 and the 4.934 ns at which the
+miss is listed. Its placement is release 1.5's. It is signed off under the
+release bars (run 27).
+
+The figures are from ``make worst-paths`` on the sign-off's parasitics, in
+``func``, against release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at ss, release 1.5, ns
+     - setup at ss, release 1.6, ns
+     - hold at ff, release 1.5, ns
+     - hold at ff, release 1.6, ns
+   * - register to register
+     - +0.744
+     - +0.757
+     - +0.140
+     - +0.142
+   * - into the SRAMs
+     - +1.367
+     - +1.499
+     - +0.146
+     - +0.140
+   * - out of the SRAMs
+     - +4.038
+     - +4.671
+     - +6.645
+     - +6.646
+   * - clock-gating checks
+     - +1.161
+     - +1.305
+     - +0.211
+     - +0.218
+   * - register to output
+     - +2.479
+     - +2.208
+     - +0.331
+     - +0.340
+   * - input to register
+     - +0.895
+     - +0.958
+     - +0.142
+     - +0.132
+   * - scan ports and scan data pins
+     - +0.884
+     - +0.869
+     - +0.102
+     - +0.128
+
+The out-of-SRAM figures hold on the typical view only. In ``shift`` and
+``capture`` the worst hold at ff is +0.128 ns, that of ``func``. clk_core's insertion at ss is
+2.967 to 3.262 ns with 0.30 ns of skew, and 1.096 to 1.229 ns at ff, so the
+top's tree sees the block 0.012 ns later at ss than release 1.5 (the means of
+the balanced flops). ``check-views`` passes on all 292 figures.
+
 Spare cells
 -----------
 
-Releases 1.3 to 1.5 place their spare cells by reach, so that a metal-only change of any
+Releases 1.3 to 1.6 place their spare cells by reach, so that a metal-only change of any
 register stays within the 1 ns slew limit at ss ("Carluke-CEQ specification",
-section "Spare cells"). In release 1.5, 67 full clusters stand within 150 um of every
+section "Spare cells"). In release 1.6, 67 full clusters stand within 150 um of every
 flip-flop, each with inv_2 (2), inv_4 (2), nand2_2, nand2_4, nor2_2, a21oi_2,
 o21ai_2, and2_2, or2_2, mux2_2, xor2_2, buf_4 and sdfrtp_1. 356 small
 clusters of inv_2, inv_4, nand2_2 and nand2_4 stand nearer to the flip-flops
 whose D driver reaches less, down to 5 um for the weakest. Each cell is named
 ``spare_N_KIND_I``, with every input on the cluster's own tie net
 ``spare_N_low`` (tie cell ``spare_N_tie``). The list by cluster with each
-cluster's place and leakage is in runs/26_spares.txt, from ``make
+cluster's place and leakage is in runs/27_spares.txt, from ``make
 spare-report``, the distance from every flip-flop to its spares is in
-runs/26_spare_reach.txt, from ``make spare-reach``, and the picture below
+runs/27_spare_reach.txt, from ``make spare-reach``, and the picture below
 marks the clusters in blue, with the clock gates in red.
 
 A change uses a spare by cutting the inputs that it needs off the tie net,
@@ -688,7 +767,7 @@ chains.
 
 ``make eco-layout`` makes such a change on the routed layout of release 1.3,
 which the whole flow rebuilds at commit 10ec4de and eco/release_1.3.sha256
-identifies. A change on release 1.5 needs that release's sha256 in eco/ first. It routes
+identifies. A change on release 1.6 needs that release's sha256 in eco/ first. It routes
 the changed nets while every other wire and the metal fill are held, so that
 only mcon, met1 to met4 and their vias change. Its trial, which turns
 ``conv_thr`` back to 256 on six bits, reached 0.521 ns of slew at ss at worst

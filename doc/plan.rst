@@ -1145,11 +1145,18 @@ no resistance, so they are lower bounds.
 
 The wrapper captures the word at the rising edge after the read. At ss the
 word comes after that edge, so the present interface cannot work with the real
-macro: release 1.5's layout allows 4.429 ns after the falling edge before its
-first read path fails (run 26), which misses by 2.93 to 4.06 ns. A capture delayed from the read clock by a cell delay sized for
+macro: release 1.6's layout allows 5.101 ns after the falling edge before its
+first read path fails (run 27), which misses by 2.26 to 3.39 ns. A capture delayed from the read clock by a cell delay sized for
 that at ss shrinks to about 1.2 to 1.5 ns at ff. Whether the word stands long
 enough at ff for it is not established: the 2.28 ns comes from the operating
 point start, and at tt the ramp start closed the window 0.81 ns earlier.
+
+Until the interface changes, the layout keeps the read paths as short as it
+can and no release may allow less than the figure at which the miss is
+listed. The flow times every SRAM read arc at ss at 5.05 ns from the clock tree
+on, so that its repairs keep each read path allowing that long after the
+falling edge, and ``make sram-margin`` fails when the first read path allows
+less than 4.934 ns (release 1.4's layout).
 
 A deselect edge 20.5 ns after the read edge left an all-ones word at
 ``dout1`` for the 8 ns watched, at ss, tt and ff. A deselect edge that comes while

@@ -228,6 +228,16 @@ otherwise. Area is standard cells, fill and taps aside.
      - 0
      - 367,578 um2
      - 26_release.rst
+   * - 27
+     - 4914f23, clean clone, after a recorded run of 2192b4e
+     - release run of 1.6: the whole flow to GDS, ``signoff run --release``, views, worst paths, SRAM margin and its bad case, gate-level runs, spare report and spare reach, and the ``burst_restart`` and ``status_decision`` cases
+     - +0.757 ns
+     - 0
+     - +0.128 ns
+     - 0
+     - 0
+     - 368,130 um2
+     - 27_release.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
 reference model (02_equalizer_step.rst) and run 3 the first mutant draw
