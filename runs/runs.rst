@@ -236,7 +236,7 @@ otherwise. Area is standard cells, fill and taps aside.
      - +0.128 ns
      - 0
      - 0
-     - 368,130 um2
+     - 368,133 um2
      - 27_release.rst
 
 Runs 2 and 3 were not layout runs: run 2 is the equalizer step study on the
